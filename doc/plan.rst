@@ -1,0 +1,299 @@
+Cardona-TQ plan
+===============
+
+Cardona-TQ is the residual path of the encoder. It takes 17-bit residuals of
+4:4:4 16-bit video, predicts chroma from the reconstructed luma residual (CCP),
+transforms, quantizes with an RDOQ trellis and returns levels. It is one flat
+block, ``tq_top``, on ASAP7 at 1.0 GHz, with one clock and twelve SRAM macros.
+The ports, packet formats, registers and arithmetic are specified in the
+interface document. This plan describes how the block meets them.
+
+Data flow
+---------
+
+``LANES`` is a parameter of ``tq_top`` (2 or 4). A 32x32 component block takes
+1024 / LANES cycles at the ports. Ingress, the weight search, the quantizer,
+the trellis and egress move LANES samples a cycle. The CCP apply read, the row
+stage, the transpose and the column stage move ``W = 2 * LANES``, because once
+in each transform unit they carry two blocks in one block time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - Ingress
+     - ``tq_ingress``
+     - Registers the residual port, decodes headers, pads truncated blocks, drops malformed packets, writes quantizer
+       settings and turns table writes and all reads into tokens
+   * - Configuration
+     - ``tq_config``
+     - Quantizer settings and CABAC rate tables
+   * - CCP
+     - ``tq_ccp``
+     - Stores rY and the block FIFO, scores the nine weights by SAD, applies the chosen weight
+   * - Row stage
+     - ``tq_xform_row``
+     - First 1-D transform, two rows at a time
+   * - Transpose
+     - ``tq_transpose``
+     - One 32x32 block of first-stage results in four two-port banks, transposed in place
+   * - Column stage
+     - ``tq_xform_col``
+     - Second 1-D transform, column pairs from 31 down to 0
+   * - Coefficient tiles
+     - ``tq_coef_tiles``
+     - A pool of 128 coefficient-group slots, written in column order and read in reverse scan
+   * - Quantizer and trellis
+     - ``tq_rdoq``
+     - Quantizes, chooses each level among its candidates, settles the last position, applies table tokens between blocks
+   * - Egress
+     - ``tq_egress``
+     - Packs levels four to a beat, drops leading zero beats, sends the trailer and read responses
+
+Wrappers hold every cell that is not plain logic: ``tq_sram_64x256``,
+``tq_rf_128x64``, ``tq_clock_gate`` and ``tq_reset_sync``.
+
+Every block, luma included, passes through the block FIFO in the CCP buffer.
+A luma block or a chroma block with CCP off is read out as soon as its words
+are written. A chroma block with CCP on is scored against rY as it arrives,
+and its read starts once the last beat has been scored and the weight chosen.
+Because the FIFO is read at twice the rate at which it is written, a block
+that waited behind an apply read catches up with its own input before its
+last beat.
+
+Each block carries a descriptor down the pipeline: component, size,
+transform, scan, CCP state and weight, quantizer setting captured at ingress,
+the truncated flag and a sequence number. Table writes and reads become
+tokens that carry the number of blocks accepted before them. The trellis
+applies a token once exactly that many blocks have passed it, so a token acts
+between the same two blocks at the output as at the input.
+
+Schedule
+--------
+
+The residual generator sends luma ahead of chroma: Y0, Y1, Cb0, Cr0, Y2, Cb1,
+Cr1 and so on. The table gives one transform unit at four lanes, in cycles
+from the start of the block time in which Cr0 arrives (block time 256).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycles
+     - Input
+     - FIFO read and row stage
+     - Column stage
+     - Trellis and egress
+   * - 0 to 256
+     - Cr0, scored against rY0
+     - Cb0 applied (0 to 128), then idle
+     - Cb0
+     - earlier blocks
+   * - 256 to 512
+     - Y2, written behind the Cr0 read
+     - Cr0 applied (256 to 384), Y2 (384 to 512)
+     - Cr0, then Y2
+     - Cb0, then Cr0
+   * - 512 to 768
+     - Cb1, scored against rY1
+     - idle
+     - Y2
+     - Cr0, then Y2
+
+The trellis takes one block per block time at LANES coefficients a cycle, and
+in steady state it is never idle, so every block leaves about the same time
+after its last residual. For Cr0 that is 128 cycles of apply read, about 8
+cycles for the last row pair, 16 cycles until the first coefficient groups of
+column pairs 15 and 14 are complete, about 30 cycles of pipeline, and 256
+cycles of levels: about 440 cycles. Luma blocks queue behind the chroma blocks
+at the trellis and leave about the same time after their last residual. The
+limits are 540 cycles for luma and 796 for chroma at four lanes, which leaves
+about 100 cycles for pipeline stages added in timing closure.
+
+Full rate needs each transform unit's rY ahead of its chroma. Cb1 starts three
+block times after the last residual of Y1, so the reconstruction block has
+about 330 cycles from Y1's last level to its first rY beat. The first
+transform unit after a reset has only one block time, so Cb0 waits for rY0
+once.
+
+Numbers
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Residual sample
+     - 17 bits at the port, 18 bits after the CCP apply
+   * - First-stage result
+     - 24 bits, one 32-bit slot each in the transpose
+   * - Coefficient
+     - 32 bits (the column stage saturates to 32 bits; real values need 26)
+   * - Level
+     - 23 bits, carried in 24-bit fields
+   * - Rate estimate
+     - 10 bits per table entry, 13 bits for a candidate, in 1/32 bit
+   * - Cost
+     - 25 bits for a candidate, 40 bits signed for the settle sums
+   * - Block time
+     - 1024 / LANES cycles for a 32x32 component block
+   * - Luma latency
+     - at most 540 cycles at four lanes, scaled with the block time
+   * - Chroma latency
+     - luma latency plus one block time
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Instances
+     - Organization
+   * - CCP buffer
+     - ``u_ccp_ram0`` to ``u_ccp_ram3`` (fakeram7_64x256)
+     - A word holds two beats (8 samples of 17 bits). Macros 0 and 1 hold one rY block (128 words, word ``w`` in macro
+       ``w % 2``), macros 2 and 3 the circular block FIFO of 128 words
+   * - Transpose
+     - ``u_tp_rf0`` to ``u_tp_rf3`` (fakeregfile_128x64)
+     - A word holds two results. 32 word rows by 16 word columns, skewed over the banks
+   * - Coefficient tiles
+     - ``u_tile_ram0`` to ``u_tile_ram3`` (fakeram7_64x256)
+     - 128 coefficient-group slots of two words (2 columns by 4 rows of 32-bit coefficients)
+
+The FIFO region takes half a word a cycle of writes and one word a cycle of
+reads at four lanes. The rY region takes half a word a cycle of rY writes,
+half a word of SAD reads and one word of apply reads at most, and never all
+three at once: the next rY is written only behind the Cr apply read, and SAD
+reads happen while chroma arrives. Words alternate between the two macros of
+a region, so one access of each stream fits in every two cycles.
+
+The transpose word at row ``g_r`` and word column ``g_j`` lies in bank
+``(g_j + G[g_r % 4]) % 4`` with ``G = (0, 2, 1, 3)``, at address
+``4 * g_r + g_j / 4``. A row-stage write (two rows, LANES columns) and a
+column-stage read (two columns, LANES rows) then touch four different banks.
+32x32 blocks alternate between two layouts. In layout R, result (row ``i``,
+column ``c``) sits in word (``31 - i``, ``c / 2``). In layout C it sits in word
+(``c``, ``15 - i / 2``). The column stage reads an R block in exactly the order
+in which the row stage writes the next block, a C block, and the other way
+round, so one block is written into the words that the previous one has just
+freed and the two overlap without a stall. Blocks below 32x32 rotate among
+the four quadrants. A presence bit for every word orders any mix of sizes.
+
+Read data leaves a macro about 220 ps after the clock and is registered at
+once. The Liberty views of both macros are typical only, so every timing
+figure that involves them is an estimate, and sign-off derates them by 10%.
+
+Floorplan
+---------
+
+The outline is a 1.6:1 rectangle with east and west as the short edges. The
+southwest corner holds a square keep-out, a quarter of the height on a side,
+with a hard placement blockage, routing blockages on M1 to M7 and no pins.
+Utilization is the standard-cell area (taps, buffers and clock tree included,
+fill and decap excluded) over the core area less the macros and the keep-out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area
+   * - Eight 64x256 macros, 33.25 x 46.8 um each
+     - 12,449 um²
+   * - Four 128x64 macros, 8.36 x 33.6 um each
+     - 1,124 um²
+   * - Keep-out at 160 um height (40 x 40 um)
+     - 1,600 um²
+   * - Free area of a 256 x 160 um core
+     - 25,788 um²
+   * - Cells at 50% utilization of that core
+     - 12,894 um²
+
+The A0 outline is set from the trial synthesis so that the placed cell area
+is 50% of the free area. B0 keeps the height, loses about 5% of the width at
+the east edge and lands near 55%.
+
+Each group of four 64x256 macros is a 2x2 stack, 66.5 x 93.6 um, with its two
+columns back to back. The east column is mirrored, so the west column's pins
+face west and the east column's pins face east. The CCP stack stands against
+the north edge about 30 um from the west edge, the transpose banks in a row in
+the middle about 10 um apart, and the tile stack against the south edge about
+30 um from the east edge. The row stage lies between the CCP stack and the
+transpose banks, the column stage east of them, the trellis north and west of
+the tile stack and egress east of it.
+
+Residual pins are on the west edge above the keep-out, on M4. Reconstructed
+luma and level pins are on the east edge, on M4, in a fixed order and pitch
+that B0 keeps. Clock, reset and scan pins are on the south edge, on M5,
+between the keep-out and 85% of the A0 width, which is 90% of the B0 width.
+
+Clocks, reset and test
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Clock
+     - ``clk``, SDC name ``clk`` in both modes
+   * - Mode ``func``
+     - 1.0 ns, ``scan_en`` = 0, ``test_mode`` = 0
+   * - Mode ``shift``
+     - 10 ns, ``scan_en`` = 1, ``test_mode`` = 1
+   * - Uncertainty
+     - 30 ps setup, 8 ps hold
+   * - Corners
+     - setup at SS, hold at SS and FF, 5% OCV on cells and nets, 10% on the macros
+
+``tq_reset_sync`` releases ``rst_n`` after two flops and is bypassed when
+``test_mode`` is 1. A reset pipe of four flops feeds each unit, and every
+other flop has a synchronous reset. Each unit ORs its piped reset into the
+enable of every clock gate it owns, so every flop sees clock edges during
+reset. The minimum reset length of 16 cycles covers the two synchronizer
+stages, the four pipe stages and ten cycles of reset in every unit, which is
+more than the deepest control pipeline needs to clear.
+
+Clock gates are instantiated through ``tq_clock_gate``, one for the wide
+registers of each unit that can idle and one for each group of configuration
+registers, with ``scan_en`` as test enable. Every flop but the two in
+``tq_reset_sync`` becomes a scan flop, stitched into 16 chains after
+placement.
+
+Port budgets count from the mean clock arrival at the registers: 400 ps for
+the residual port, 500 ps for reconstructed luma and for levels, each ready
+with its interface's budget. Every input is registered at the pin and every
+output leaves from a flop, so each port path holds one flop and its wire.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+   * - M1, M2
+     - Standard-cell rails
+   * - M5, M6
+     - Straps over logic and macros
+   * - M7
+     - Signals only
+   * - M8, M9
+     - Top straps, M9 as the block's supply pins
+
+The static IR drop must stay within 2% of the supply on each rail, 14 mV at
+the typical corner's 0.7 V. The macros alone draw 32 mW (3 mW for each 64x256
+and 2 mW for each 128x64 macro).
+
+Verification
+------------
+
+The reference model in ``model/tq_model.py`` implements the interface
+specification bit for bit and writes the test inputs and expected outputs in
+``tests/cases``. The top-level testbench ``tb/tq_tb.sv`` compares every output
+beat with the model. Its runs are listed in ``design.json`` and each review
+finding names its run in the design review table.

@@ -1,0 +1,35 @@
+# Cardona-TQ sign-off configuration, one variant per outline
+include = "signoff/tq.limits.toml"
+name = "tq-$variant"
+design = "design.json"
+
+[vars]
+variant = "a0"
+
+[files]
+synth = "build/$variant/results/1_synth.v"
+odb = "build/$variant/results/6_final.odb"
+gds = "build/$variant/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.v"]
+
+# scan is stitched after placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the flow after placement"
