@@ -394,7 +394,11 @@ The reconstruction block returns exactly one rY block for every luma block, in
 order, as N*N/4 beats in raster order, including all-zero blocks and blocks of
 transform units with CCP off. Counting from reset, the j-th Cb block and the
 j-th Cr block belong to the transform unit of the j-th luma block, and must
-have its size. Dropped packets are not counted. A Cb or Cr block whose
+have its size. Dropped packets are not counted. At most 16 luma blocks can be
+sent ahead of the Cr block of the oldest transform unit that has not passed
+the CCP unit. A 17th luma block waits at ``res_ready`` until that Cr block
+arrives, so a stream that holds back the Cr block behind more luma blocks
+stops the input for good. A Cb or Cr block whose
 luma block has not been sent is outside this specification. A chroma block whose size
 differs from its rY block is processed with a weight of 0 and does not wait
 for rY.

@@ -306,18 +306,19 @@ def sizes():
                 transform_unit(stream, small, 0, segment=segment)
         segment += 1
 
-    # Measure chroma with CCP once every rY block is out
+    # Measure chroma with CCP, luma sent eight units ahead
     for size, count in ((4, 64), (8, 16)):
-        start = len(stream.luma)
-        for _ in range(count):
-            stream.block(0, smooth(rng, size, 16000, 1200))
         drain = True
-        for unit in range(count):
-            for component in (1, 2):
-                alpha = int(rng.choice(model.ALPHAS))
-                residual = chroma_like(rng, stream.luma[start + unit], alpha, 4000, 1200)
-                stream.block(component, residual, ccp=1, segment=segment, drain=drain)
+        for group in range(0, count, LUMA_AHEAD):
+            start = len(stream.luma)
+            for _ in range(LUMA_AHEAD):
+                stream.block(0, smooth(rng, size, 16000, 1200), segment=segment, drain=drain)
                 drain = False
+            for unit in range(LUMA_AHEAD):
+                for component in (1, 2):
+                    alpha = int(rng.choice(model.ALPHAS))
+                    residual = chroma_like(rng, stream.luma[start + unit], alpha, 4000, 1200)
+                    stream.block(component, residual, ccp=1, segment=segment)
         segment += 1
 
     # Measure mixed sizes with luma sent ahead
@@ -335,6 +336,10 @@ def sizes():
     for component in (1, 2):
         stream.block(component, smooth(rng, 32, 4000, 1200), segment=segment, probe=True)
     return emit(stream)
+
+
+# Luma blocks sent ahead of their chroma, within the specification's limit of 16
+LUMA_AHEAD = 8
 
 
 def luma_ahead(stream, units, ccp_pattern, segment=0, drain=False):

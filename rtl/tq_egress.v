@@ -1,0 +1,149 @@
+// Level egress
+module tq_egress #(
+  parameter LANES = 4,
+  parameter CREDITS = 24,
+  parameter CREDIT_PTR_W = 5
+) (
+  input  wire                 clk,
+  input  wire                 reset,
+  input  wire                 scan_en,
+
+  input  wire                 lv_valid,
+  input  wire                 lv_response,
+  input  wire                 lv_last,
+  input  wire                 lv_upper,
+  input  wire [LANES*24-1:0]  lv_data,
+  input  wire [15:0]          lv_trailer,
+  output reg                  lv_credit,
+
+  output reg                  lvl_valid,
+  input  wire                 lvl_ready,
+  output reg  [1:0]           lvl_kind,
+  output reg  [95:0]          lvl_data,
+  output reg  [15:0]          lvl_trailer
+);
+
+  localparam ENTRY_W = LANES * 24 + 19;
+
+  // unit clock gate for the beat registers
+  wire gclk;
+  wire queue_empty;
+  reg  skid_valid;
+  wire unit_enable = reset || !queue_empty || lvl_valid || skid_valid;
+  tq_clock_gate u_gate (
+    .clk(clk),
+    .enable(unit_enable),
+    .test_enable(scan_en),
+    .gclk(gclk)
+  );
+
+  // level queue, one entry per credit
+  wire [ENTRY_W-1:0] head;
+  wire               pop;
+  wire               queue_full;
+  tq_fifo #(
+    .WIDTH(ENTRY_W),
+    .DEPTH(CREDITS),
+    .PTR_W(CREDIT_PTR_W)
+  ) u_queue (
+    .clk(clk),
+    .reset(reset),
+    .push(lv_valid),
+    .push_data({lv_response, lv_last, lv_upper, lv_trailer, lv_data}),
+    .pop(pop),
+    .head(head),
+    .empty(queue_empty),
+    .full(queue_full)
+  );
+
+  wire               head_response = head[ENTRY_W-1];
+  wire               head_last = head[ENTRY_W-2];
+  wire               head_upper = head[ENTRY_W-3];
+  wire [15:0]        head_trailer = head[LANES*24 +: 16];
+  wire [LANES*24-1:0] head_levels = head[LANES*24-1:0];
+
+  // form a beat, two transfers make one at two lanes
+  reg  [47:0] upper_levels;
+  wire [95:0] beat_levels;
+  wire        beat_complete;
+  generate
+    if (LANES == 4) begin : g_beat4
+      assign beat_levels = head_levels;
+      assign beat_complete = 1'b1;
+    end else begin : g_beat2
+      assign beat_levels = {upper_levels, head_levels};
+      assign beat_complete = head_response || !head_upper;
+    end
+  endgenerate
+
+  // drop leading all-zero beats of a block
+  reg  sending;
+  wire beat_nonzero = (beat_levels != 96'd0);
+  wire beat_drop = !head_response && !head_last && !sending && !beat_nonzero;
+  wire out_ready = !skid_valid;
+  wire beat_push = !queue_empty && beat_complete && !beat_drop && out_ready;
+  assign pop = !queue_empty && (!beat_complete || beat_drop || out_ready);
+
+  wire [1:0]  beat_kind = head_response ? 2'd2 : head_last ? 2'd1 : 2'd0;
+  wire [95:0] beat_data = head_response ? {48'd0, head_levels[47:0]} : beat_levels;
+  wire [15:0] beat_trailer = (head_last && !head_response) ? head_trailer : 16'd0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      sending <= 1'b0;
+      lv_credit <= 1'b0;
+    end else begin
+      lv_credit <= pop;
+      if (pop && beat_complete && !head_response) begin
+        if (head_last) sending <= 1'b0;
+        else if (!beat_drop) sending <= 1'b1;
+      end
+    end
+  end
+
+  generate
+    if (LANES == 2) begin : g_upper
+      always @(posedge gclk) begin
+        if (pop && !beat_complete) upper_levels <= head_levels;
+      end
+    end
+  endgenerate
+
+  // output register and skid buffer, the only loads of lvl_ready
+  reg  [1:0]  skid_kind;
+  reg  [95:0] skid_data;
+  reg  [15:0] skid_trailer;
+  wire        out_load = !lvl_valid || lvl_ready;
+  always @(posedge clk) begin
+    if (reset) begin
+      lvl_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (out_load) begin
+      lvl_valid <= skid_valid || beat_push;
+      skid_valid <= 1'b0;
+    end else if (beat_push) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      lvl_kind <= 2'd0;
+    end else if (out_load) begin
+      lvl_kind <= skid_valid ? skid_kind : beat_push ? beat_kind : 2'd0;
+    end
+  end
+
+  always @(posedge gclk) begin
+    if (out_load && (skid_valid || beat_push)) begin
+      lvl_data <= skid_valid ? skid_data : beat_data;
+      lvl_trailer <= skid_valid ? skid_trailer : beat_trailer;
+    end
+    if (!out_load && beat_push) begin
+      skid_kind <= beat_kind;
+      skid_data <= beat_data;
+      skid_trailer <= beat_trailer;
+    end
+  end
+
+endmodule
