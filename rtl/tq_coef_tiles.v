@@ -166,7 +166,7 @@ module tq_coef_tiles #(
 
   wire [255:0] macro_rdata [0:3];
 
-  // accept coefficients
+  // place each word in its slot
   wire ct_fire = ct_valid && ct_ready;
   wire [1:0] in_size = ct_desc[3:2];
   wire [1:0] in_scan = ct_desc[7:6];
@@ -192,6 +192,8 @@ module tq_coef_tiles #(
   assign ct_ready = (fifo_count != 2'd2) && (block_open || !info_full);
 
   // arbitrate macro access
+  // A read wins over a clashing write only when the group being sent is nearly done, so writes keep their rate and
+  // the next group still arrives in time. Reads alternate macro pairs because slots are allocated in reverse scan.
   wire       read_active = (info_count != 0);
   wire [44:0] head_desc = info_desc[info_read];
   wire [1:0] read_size = head_desc[3:2];
@@ -206,7 +208,7 @@ module tq_coef_tiles #(
   wire       write_go = write_can && !(read_go && clash);
   wire       pop = write_go;
 
-  // next group in reverse scan
+  // step to the next group in reverse scan
   wire [2:0] mask = (3'd1 << read_size) - 3'd1;
   wire [2:0] cur_x = read_x & mask;
   wire [2:0] cur_y = read_y & mask;
@@ -247,7 +249,7 @@ module tq_coef_tiles #(
   // run the unit clock while anything moves
   assign unit_enable = reset || ct_valid || (fifo_count != 2'd0) || read_active || tr_valid || (busy != 2'b00) || (issued != 2'b00);
 
-  // write side control
+  // track blocks on the write side
   always @(posedge clk) begin
     if (reset) begin
       block_open <= 1'b0;
@@ -263,7 +265,7 @@ module tq_coef_tiles #(
     end
   end
 
-  // two-entry word queue, head in entry 0
+  // queue two words, head in entry 0
   always @(posedge gclk) begin
     if (pop) begin
       if (fifo_count == 2'd2) begin
@@ -287,7 +289,7 @@ module tq_coef_tiles #(
     end
   end
 
-  // block descriptor queue
+  // count block descriptors
   always @(posedge clk) begin
     if (reset) begin
       info_write <= {BLOCK_PTR_W{1'b0}};
@@ -310,7 +312,7 @@ module tq_coef_tiles #(
     if (ct_fire && ct_last) info_desc[info_last][9] <= ct_desc[9];
   end
 
-  // presence bits and read order
+  // update presence bits and read order
   always @(posedge clk) begin
     if (reset) begin
       present <= 128'd0;
@@ -361,7 +363,7 @@ module tq_coef_tiles #(
     end
   end
 
-  // group attributes for the output side
+  // keep group attributes for the output side
   always @(posedge gclk) begin
     if (read_go) begin
       group_desc[read_pair] <= head_desc;
@@ -371,7 +373,7 @@ module tq_coef_tiles #(
     end
   end
 
-  // macros, word w of slot s in macro 2*s[0]+w at address s/2
+  // connect the macros, word w of slot s in macro 2*s[0]+w at address s/2
   generate
     for (m = 0; m < 4; m = m + 1) begin : g_macro
       localparam [1:0] MACRO = m;
@@ -389,6 +391,7 @@ module tq_coef_tiles #(
   endgenerate
 
   // capture read data the cycle after the read
+  // The capture registers are clocked only in that cycle, because a macro drives X on its output after a write.
   wire         capture_clk0;
   wire         capture_clk1;
   reg  [511:0] capture0;

@@ -37,7 +37,7 @@ module tq_egress #(
     .gclk(gclk)
   );
 
-  // level queue, one entry per credit
+  // queue levels, one entry per credit
   wire [ENTRY_W-1:0] head;
   wire               pop;
   wire               queue_full;
@@ -63,7 +63,6 @@ module tq_egress #(
   wire [LANES*24-1:0] head_levels = head[LANES*24-1:0];
 
   // form a beat, two transfers make one at two lanes
-  reg  [47:0] upper_levels;
   wire [95:0] beat_levels;
   wire        beat_complete;
   generate
@@ -71,6 +70,10 @@ module tq_egress #(
       assign beat_levels = head_levels;
       assign beat_complete = 1'b1;
     end else begin : g_beat2
+      reg [47:0] upper_levels;
+      always @(posedge gclk) begin
+        if (pop && !beat_complete) upper_levels <= head_levels;
+      end
       assign beat_levels = {upper_levels, head_levels};
       assign beat_complete = head_response || !head_upper;
     end
@@ -101,15 +104,8 @@ module tq_egress #(
     end
   end
 
-  generate
-    if (LANES == 2) begin : g_upper
-      always @(posedge gclk) begin
-        if (pop && !beat_complete) upper_levels <= head_levels;
-      end
-    end
-  endgenerate
-
-  // output register and skid buffer, the only loads of lvl_ready
+  // register the output with a skid buffer
+  // lvl_ready loads only this register pair, so the port path stays one mux deep.
   reg  [1:0]  skid_kind;
   reg  [95:0] skid_data;
   reg  [15:0] skid_trailer;

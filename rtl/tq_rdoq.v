@@ -156,11 +156,12 @@ module tq_rdoq #(
   wire        tr_fire = tr_valid && tr_ready;
 
   // hold a block start while a token in front of it is queued or offered
+  // Tokens are injected as markers and act at the lookup stage, between the same two blocks as at ingress.
   wire        token_offered = tok_valid && (tok_data[55:48] == blocks_started);
   assign tok_ready = (token_count != 5'd16);
   assign tr_ready = credit_ok && !token_due && !(token_offered && !in_block);
 
-  // token bookkeeping
+  // count tokens and credits
   wire token_applied = valid[G] && token[G];
   wire token_leaves = valid[R] && token[R];
   wire read_leaves = token_leaves && reading[R];
@@ -229,7 +230,7 @@ module tq_rdoq #(
     end
   end
 
-  // stage A, input registers
+  // register the inputs
   reg  [LANES*32-1:0] a_coef;
   reg  [LANES*5-1:0]  a_x;
   reg  [LANES*5-1:0]  a_y;
@@ -241,7 +242,7 @@ module tq_rdoq #(
     a_qp <= tr_desc[16:10];
   end
 
-  // stage B, magnitude, scale and shift
+  // find scale and shift
   wire [12:0] qp_product = {6'd0, a_qp} * 13'd43;
   wire [4:0]  qp_sixth = qp_product[12:8];
   wire [2:0]  qp_rest = a_qp[2:0] - qp_sixth[2:0] * 3'd6;
@@ -481,7 +482,29 @@ module tq_rdoq #(
     end
   endgenerate
 
-  // context chain across the lanes, lane LANES-1 first
+  // select entries of the component and context set once for all lanes
+  wire [9:0] sig_part  [0:7];
+  wire [9:0] gt1_part  [0:7];
+  wire [9:0] gt2_part  [0:1];
+  wire [9:0] last_part [0:19];
+  wire [4:0] sig_base = {cidx[G], 3'b000};
+  wire [6:0] gt1_base = {cidx[G], g_set, 3'b000};
+  wire [4:0] gt2_base = {cidx[G], g_set, 1'b0};
+  wire [5:0] last_base = {cidx[G], 4'b0000} + {2'b00, cidx[G], 2'b00};
+  generate
+    for (i = 0; i < 8; i = i + 1) begin : g_part
+      assign sig_part[i] = sig_entry[sig_base + i];
+      assign gt1_part[i] = gt1_entry[gt1_base + i];
+    end
+    for (i = 0; i < 2; i = i + 1) begin : g_gt2_part
+      assign gt2_part[i] = gt2_entry[gt2_base + i];
+    end
+    for (i = 0; i < 20; i = i + 1) begin : g_last_part
+      assign last_part[i] = last_entry[last_base + i];
+    end
+  endgenerate
+
+  // chain the context state across the lanes, lane LANES-1 first
   wire        group_start = ({28'd0, pos[F][3:0]} == 16 - LANES);
   wire        start_set_bit = first[F] ? 1'b0 : (state_group_nonzero ? state_any_gt1 : state_set_bit);
   wire        entry_set_bit = group_start ? start_set_bit : state_set_bit;
@@ -508,7 +531,7 @@ module tq_rdoq #(
   generate
     for (i = 0; i < LANES; i = i + 1) begin : g_lane
 
-      // magnitude
+      // take the magnitude
       wire [31:0] coef = a_coef[32*i +: 32];
       wire [31:0] magnitude = coef[31] ? (32'd0 - coef) : coef;
       always @(posedge gclk) begin
@@ -516,7 +539,7 @@ module tq_rdoq #(
         b_sign[i] <= coef[31];
       end
 
-      // partial products by byte
+      // multiply by byte
       for (j = 0; j < 4; j = j + 1) begin : g_byte
         always @(posedge gclk) begin
           c_partial[92*i + 23*j +: 23] <= b_magnitude[32*i + 8*j +: 8] * b_scale;
@@ -537,7 +560,7 @@ module tq_rdoq #(
         e_fine[27*i +: 27] <= fine;
       end
 
-      // rounded level and errors of the candidates
+      // round the level and find the candidate errors
       wire [26:0] fine_e = e_fine[27*i +: 27];
       wire [27:0] rounding = {1'b0, fine_e} + 28'd8;
       wire [23:0] rounded = rounding[27:4];
@@ -555,7 +578,7 @@ module tq_rdoq #(
         f_over[5*i +: 5] <= {level > 22'd48, level > 22'd24, level > 22'd12, level > 22'd6, level > 22'd3};
       end
 
-      // context update for this lane
+      // update the context after this lane
       wire [21:0] level_f = f_level[22*i +: 22];
       wire        nonzero = (level_f != 22'd0);
       wire        above_one = (level_f > 22'd1);
@@ -571,7 +594,7 @@ module tq_rdoq #(
       assign any_gt1_in[i] = any_gt1 || above_one;
       assign nonzero_in[i] = nonzero_in[i+1] || nonzero;
 
-      // significance context and last position parts
+      // find significance context and last position parts
       wire [4:0] x_f = f_x[5*i +: 5];
       wire [4:0] y_f = f_y[5*i +: 5];
       wire [2:0] inner_sum = {1'b0, x_f[1:0]} + {1'b0, y_f[1:0]};
@@ -593,18 +616,15 @@ module tq_rdoq #(
         g_suffix[3*i +: 3] <= {1'b0, suffix_length(x_f)} + {1'b0, suffix_length(y_f)};
       end
 
-      // table lookups
-      wire [1:0]  c_g = cidx[G];
+      // look up the rate tables
       wire [1:0]  x_g = g_sig_context[2*i +: 2];
-      wire [1:0]  t_g = g_set;
       wire [1:0]  greater_g = g_greater[2*i +: 2];
-      wire [6:0]  sig_index = {2'b00, c_g, x_g, 1'b0};
-      wire [6:0]  gt1_index = {c_g, t_g, greater_g, 1'b0};
-      wire [6:0]  gt2_index = {2'b00, c_g, t_g, 1'b0};
-      wire [6:0]  last_x_index = ({c_g, 1'b0} * 7'd10) + {3'd0, g_group_x[4*i +: 4]};
-      wire [6:0]  last_y_index = ({c_g, 1'b1} * 7'd10) + {3'd0, g_group_y[4*i +: 4]};
+      wire [2:0]  sig_index = {x_g, 1'b0};
+      wire [2:0]  gt1_index = {greater_g, 1'b0};
+      wire [4:0]  last_x_index = {1'b0, g_group_x[4*i +: 4]};
+      wire [4:0]  last_y_index = {1'b0, g_group_y[4*i +: 4]} + 5'd10;
 
-      // remainder arguments
+      // prepare the remainder arguments
       wire [21:0] level_g = g_level[22*i +: 22];
       wire [1:0]  base = 2'd1 + {1'b0, g_gt1_coded[i]} + {1'b0, g_gt2_coded[i]};
       wire [21:0] rest_level = level_g - {20'd0, base};
@@ -617,14 +637,14 @@ module tq_rdoq #(
         h_error_below[12*i +: 12] <= g_error_below[12*i +: 12];
         h_error_zero[12*i +: 12] <= g_error_zero[12*i +: 12];
         h_sign[i] <= g_sign[i];
-        h_sig0[10*i +: 10] <= sig_entry[sig_index];
-        h_sig1[10*i +: 10] <= sig_entry[sig_index + 7'd1];
-        h_gt1_one[10*i +: 10] <= gt1_entry[gt1_index];
-        h_gt1_more[10*i +: 10] <= gt1_entry[gt1_index + 7'd1];
-        h_gt2_two[10*i +: 10] <= gt2_entry[gt2_index];
-        h_gt2_more[10*i +: 10] <= gt2_entry[gt2_index + 7'd1];
-        h_last_x[10*i +: 10] <= last_entry[last_x_index];
-        h_last_y[10*i +: 10] <= last_entry[last_y_index];
+        h_sig0[10*i +: 10] <= sig_part[sig_index];
+        h_sig1[10*i +: 10] <= sig_part[sig_index + 3'd1];
+        h_gt1_one[10*i +: 10] <= gt1_part[gt1_index];
+        h_gt1_more[10*i +: 10] <= gt1_part[gt1_index + 3'd1];
+        h_gt2_two[10*i +: 10] <= gt2_part[0];
+        h_gt2_more[10*i +: 10] <= gt2_part[1];
+        h_last_x[10*i +: 10] <= last_part[last_x_index];
+        h_last_y[10*i +: 10] <= last_part[last_y_index];
         h_suffix[3*i +: 3] <= g_suffix[3*i +: 3];
         h_gt1_coded[i] <= g_gt1_coded[i];
         h_gt2_coded[i] <= g_gt2_coded[i];
@@ -635,7 +655,7 @@ module tq_rdoq #(
         h_has_below[i] <= (level_g >= {20'd0, base} + 22'd1);
       end
 
-      // rate parts of both nonzero candidates
+      // add rate parts of both nonzero candidates
       wire [21:0] level_h = h_level[22*i +: 22];
       wire        gt1_h = h_gt1_coded[i];
       wire        gt2_h = h_gt2_coded[i];
@@ -664,7 +684,7 @@ module tq_rdoq #(
         i_last_sum[12*i +: 12] <= {2'b00, h_last_x[10*i +: 10]} + {2'b00, h_last_y[10*i +: 10]} + {4'd0, h_suffix[3*i +: 3], 5'd0};
       end
 
-      // rates, the candidate below a level of one is zero
+      // finish the rates, the candidate below a level of one is zero
       wire [21:0] level_i = i_level[22*i +: 22];
       wire [12:0] rate_level = {1'b0, i_fixed_level[12*i +: 12]} + (i_has_level[i] ? {2'b00, i_bits_level[6*i +: 6], 5'd0} : 13'd0);
       wire [12:0] rate_below = (level_i == 22'd1) ? {3'b000, i_sig0[10*i +: 10]} :
@@ -682,7 +702,7 @@ module tq_rdoq #(
         j_last_sum[12*i +: 12] <= i_last_sum[12*i +: 12];
       end
 
-      // partial products of LAMBDA * rate
+      // multiply LAMBDA by the rates in halves
       wire [15:0] lambda_j = lambda[J];
       wire [12:0] rate_level_j = j_rate_level[13*i +: 13];
       wire [12:0] rate_below_j = j_rate_below[13*i +: 13];
@@ -703,7 +723,7 @@ module tq_rdoq #(
         k_last_high[21*i +: 21] <= lambda_j * last_sum_j[11:7];
       end
 
-      // rate costs in distortion units
+      // scale rate costs to distortion units
       wire [28:0] product_level = {6'd0, k_level_low[23*i +: 23]} + {k_level_high[22*i +: 22], 7'd0};
       wire [28:0] product_below = {6'd0, k_below_low[23*i +: 23]} + {k_below_high[22*i +: 22], 7'd0};
       wire [27:0] product_last = {5'd0, k_last_low[23*i +: 23]} + {k_last_high[21*i +: 21], 7'd0};
@@ -720,7 +740,7 @@ module tq_rdoq #(
         l_cost_last[21*i +: 21] <= {1'b0, product_last[27:8]};
       end
 
-      // candidate costs
+      // add distortion and rate cost
       always @(posedge gclk) begin
         m_level[22*i +: 22] <= l_level[22*i +: 22];
         m_sign[i] <= l_sign[i];
@@ -770,7 +790,7 @@ module tq_rdoq #(
         n_last_cost[22*i +: 22] <= m_last_cost[22*i +: 22];
       end
 
-      // settle delta D(0) - J(chosen)
+      // form the settle delta D(0) - J(chosen)
       always @(posedge gclk) begin
         o_chosen[24*i +: 24] <= n_chosen[24*i +: 24];
         o_nonzero[i] <= n_nonzero[i];
@@ -778,7 +798,7 @@ module tq_rdoq #(
         o_last_cost[22*i +: 22] <= n_last_cost[22*i +: 22];
       end
 
-      // candidate value before and after the running sum moves past the transfer
+      // place candidates before and after the running sum passes the transfer
       reg signed [28:0] earlier;
       reg signed [28:0] through;
       integer e;
@@ -800,7 +820,7 @@ module tq_rdoq #(
     end
   endgenerate
 
-  // stage C to F shared fields
+  // carry shared fields
   always @(posedge gclk) begin
     c_shift <= b_shift;
     c_sign <= b_sign;
@@ -819,7 +839,7 @@ module tq_rdoq #(
     g_set <= set_base + {1'b0, entry_set_bit};
   end
 
-  // context state update
+  // update the context state
   always @(posedge clk) begin
     if (reset) begin
       state_greater <= 2'd1;
@@ -838,7 +858,7 @@ module tq_rdoq #(
     end
   end
 
-  // best lane of the transfer, the earliest visited wins a tie
+  // pick the best lane, the earliest visited wins a tie
   reg [LANES-1:0] wins;
   integer a;
   integer b;
@@ -879,7 +899,8 @@ module tq_rdoq #(
     r_chosen <= q_chosen;
   end
 
-  // settle recurrence, best_gap is the best cost minus the running sum
+  // settle the last position
+  // best_gap holds the best candidate cost minus the running sum, so the recurrence needs one compare and one subtract.
   wire signed [39:0] gap_base = first[Q] ? 40'sd0 : $signed(best_gap);
   wire               have_base = first[Q] ? 1'b0 : have_best;
   wire signed [39:0] before_q = {{11{q_before[28]}}, q_before};
@@ -897,11 +918,11 @@ module tq_rdoq #(
     end
   end
 
-  // trailer from the settled state
+  // build the trailer from the settled state
   wire        empty = !have_best || ($signed(best_gap) > 40'sd0);
   wire [15:0] trailer = {tail[R][4], empty, tail[R][3:0], empty ? 10'd0 : best_pos};
 
-  // output transfer to egress
+  // send the transfer to egress
   always @(posedge clk) begin
     if (reset) begin
       lv_valid <= 1'b0;

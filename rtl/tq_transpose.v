@@ -33,21 +33,15 @@ module tq_transpose #(
   localparam [2:0] CREDITS  = OUT_DEPTH;
 
   // The word at (row r, column j) sits in bank (j + G[r % 4]) % 4 with
-  // G = (0, 2, 1, 3). Every write of two rows by LANES columns and every read
-  // of two columns by LANES rows then touches one word in each of LANES banks,
-  // in both 32x32 layouts and in every quadrant.
+  // G = (0, 2, 1, 3), which is r % 4 with its two bits swapped. Every write of
+  // two rows by LANES columns and every read of two columns by LANES rows then
+  // touches one word in each of LANES banks, in both 32x32 layouts and in
+  // every quadrant.
   function [1:0] bank_of;
     input [1:0] grid_row;
     input [1:0] grid_col;
-    reg   [1:0] skew;
     begin
-      case (grid_row)
-        2'd0: skew = 2'd0;
-        2'd1: skew = 2'd2;
-        2'd2: skew = 2'd1;
-        default: skew = 2'd3;
-      endcase
-      bank_of = grid_col + skew;
+      bank_of = grid_col + {grid_row[0], grid_row[1]};
     end
   endfunction
 
@@ -296,13 +290,13 @@ module tq_transpose #(
 
   always @(posedge clk) begin
     if (reset) begin
-      read_valid <= 1'b0;
-      read_ptr   <= 4'd0;
-      read_m     <= 4'd0;
-      read_i0    <= 5'd0;
-      read_size  <= 2'd0;
+      read_valid  <= 1'b0;
+      read_ptr    <= 4'd0;
+      read_m      <= 4'd0;
+      read_i0     <= 5'd0;
+      read_size   <= 2'd0;
       read_layout <= 1'b0;
-      read_quad  <= 2'd0;
+      read_quad   <= 2'd0;
     end else begin
       if (block_done) begin
         read_ptr <= next_ptr;
@@ -329,6 +323,7 @@ module tq_transpose #(
   reg  [27:0]  bank_waddr;
   reg  [27:0]  bank_raddr;
   reg  [191:0] bank_wdata;
+
   // The upper byte of each slot only repeats the sign and is never read.
   /* verilator lint_off UNUSEDSIGNAL */
   wire [255:0] bank_rdata;

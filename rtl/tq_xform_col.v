@@ -32,9 +32,7 @@ module tq_xform_col #(
     input [4:0] slot;
     input [1:0] size;
     input [1:0] transform;
-    reg   [5:0] half;
     begin
-      half = 6'd2 << size;
       slot_column = 6'd0;
       if (transform == 2'd1) begin
         if (slot < 5'd4) begin
@@ -43,16 +41,16 @@ module tq_xform_col #(
           slot_column = {1'b1, 5'd31 - slot};
         end
       end else if (transform == 2'd2) begin
-        if ({1'b0, slot} < half) begin
+        if ({1'b0, slot} < (6'd2 << size)) begin
           slot_column = {1'b1, slot[3:0], 1'b0};
-        end else if ({1'b0, slot} >= 6'd32 - half) begin
+        end else if ({1'b0, slot} >= 6'd32 - (6'd2 << size)) begin
           slot_column = {1'b1, 5'd31 - {slot[3:0], 1'b0}};
         end
       end else begin
-        if ({1'b0, slot} < half) begin
+        if ({1'b0, slot} < (6'd2 << size)) begin
           slot_column = {1'b1, slot};
-        end else if ({1'b0, slot} >= 6'd32 - half) begin
-          slot_column = {1'b1, slot + half[4:0] + half[4:0]};
+        end else if ({1'b0, slot} >= 6'd32 - (6'd2 << size)) begin
+          slot_column = {1'b1, slot + (5'd4 << size)};
         end
       end
     end

@@ -78,8 +78,8 @@ module tq_xform_core #(
   reg                    fold_first;
   reg                    fold_last;
 
-  wire       take    = advance && line_valid && !more_groups;
-  wire       issue   = advance && (more_groups || line_valid);
+  wire       take     = advance && line_valid && !more_groups;
+  wire       issue    = advance && (more_groups || line_valid);
   wire [4:0] issue_k0 = more_groups ? next_k0 : ((5'd4 << line_size) - STEP);
 
   wire [44:0] issue_desc  = more_groups ? fold_desc : line_desc;
@@ -93,10 +93,10 @@ module tq_xform_core #(
   always @(posedge clk) begin
     if (reset) begin
       more_groups <= 1'b0;
-      next_k0   <= 5'd0;
+      next_k0     <= 5'd0;
     end else if (issue) begin
       more_groups <= (issue_k0 != 5'd0);
-      next_k0   <= issue_k0 - STEP;
+      next_k0     <= issue_k0 - STEP;
     end
   end
 
@@ -222,10 +222,10 @@ module tq_xform_core #(
 
   generate
     for (j = 0; j < W; j = j + 1) begin : g_sum
-      wire [PART_BITS-1:0]        raw0  = stage2_part[(4*j+0)*PART_BITS +: PART_BITS];
-      wire [PART_BITS-1:0]        raw1  = stage2_part[(4*j+1)*PART_BITS +: PART_BITS];
-      wire [PART_BITS-1:0]        raw2  = stage2_part[(4*j+2)*PART_BITS +: PART_BITS];
-      wire [PART_BITS-1:0]        raw3  = stage2_part[(4*j+3)*PART_BITS +: PART_BITS];
+      wire [PART_BITS-1:0]        raw0 = stage2_part[(4*j+0)*PART_BITS +: PART_BITS];
+      wire [PART_BITS-1:0]        raw1 = stage2_part[(4*j+1)*PART_BITS +: PART_BITS];
+      wire [PART_BITS-1:0]        raw2 = stage2_part[(4*j+2)*PART_BITS +: PART_BITS];
+      wire [PART_BITS-1:0]        raw3 = stage2_part[(4*j+3)*PART_BITS +: PART_BITS];
       wire signed [SUM_BITS-1:0]  q0  = {{2{raw0[PART_BITS-1]}}, raw0};
       wire signed [SUM_BITS-1:0]  q1  = {{2{raw1[PART_BITS-1]}}, raw1};
       wire signed [SUM_BITS-1:0]  q2  = {{2{raw2[PART_BITS-1]}}, raw2};

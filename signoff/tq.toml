@@ -7,9 +7,9 @@ design = "design.json"
 variant = "a0"
 
 [files]
-synth = "build/$variant/results/1_synth.v"
-odb = "build/$variant/results/6_final.odb"
-gds = "build/$variant/results/6_final.gds"
+synth = "build/flow/results/asap7/tq/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/tq/$variant/6_final.odb"
+gds = "build/flow/results/asap7/tq/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
