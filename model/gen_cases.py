@@ -94,6 +94,7 @@ class Stream:
         self.beats = []
         self.luma = []
         self.marks = []
+        self.expected = {}
         self.cut_pending = False
 
     def packet(self, header, data=0):
@@ -210,7 +211,18 @@ def emit(stream):
     write_hex(base + ".lvl.hex", 29, [(k << 112) | (t << 96) | d for k, t, d in outputs])
     write_hex(base + ".blk.hex", 20, [block_line(b, m) for b, m in zip(reference.blocks, stream.marks)])
     summarize(stream, reference, ry_beats, outputs)
+    check_expected(stream, reference)
     return reference
+
+
+def check_expected(stream, reference):
+    for index, (levels, alpha) in stream.expected.items():
+        block = reference.blocks[index]
+        if list(block.levels) != list(levels) or block.alpha != alpha:
+            raise ValueError("%s: block %d gives levels %s and weight %d, not the pattern" % (
+                stream.name, index, list(block.levels), block.alpha))
+    if stream.expected:
+        print("%-13s %d blocks match their level pattern" % (stream.name, len(stream.expected)))
 
 
 def summarize(stream, reference, ry_beats, outputs):
@@ -220,6 +232,56 @@ def summarize(stream, reference, ry_beats, outputs):
     print("%-13s res %6d  rec %6d  lvl %6d  blocks %4d  reads %3d  empty %3d  truncated %2d  alphas %s"
           % (stream.name, len(stream.beats), len(ry_beats), len(outputs), len(blocks), kinds.count(model.KIND_READ),
              sum(b.empty for b in blocks), sum(b.truncated for b in blocks), alphas))
+
+
+# Directed level patterns
+
+def scan_residual(levels, scan=0):
+    """4x4 residual that gives these levels in scan order at QP 4, LAMBDA 0 with transform skip."""
+    residual = np.zeros((4, 4), dtype=np.int64)
+    for position, (x, y) in enumerate(model.scan_order(2, scan)):
+        residual[y, x] = levels[position]
+    return residual
+
+
+def lone_levels(beat, lane, value):
+    levels = [0] * 16
+    levels[4 * beat + lane] = value
+    return levels
+
+
+def pattern_unit(stream, patterns, quantizer_set):
+    """Send one transform unit of 4x4 transform-skip blocks without CCP, one level pattern per component."""
+    for component, levels in enumerate(patterns):
+        stream.expected[len(stream.marks)] = (levels, 0)
+        stream.block(component, scan_residual(levels), transform=2, quantizer_set=quantizer_set)
+
+
+def egress_patterns(stream, quantizer_set):
+    """Lead blocks with a beat that holds a single bit of one lane, or the sign bits of the lowest sample."""
+    patterns = []
+    for lane in range(4):
+        for bit in range(16):
+            patterns.append(lone_levels(1 + (lane + bit) % 3, lane, 1 << bit))
+        patterns.append(lone_levels(3 - lane % 3, lane, SAMPLE_LOW))
+    patterns.append(lone_levels(3, 0, -1))
+    while len(patterns) % 3:
+        patterns.append(lone_levels(2, 3, 1))
+    for start in range(0, len(patterns), 3):
+        pattern_unit(stream, patterns[start:start + 3], quantizer_set)
+
+
+def weight_patterns(stream, quantizer_set):
+    """Let each CCP weight win with a sum of absolute differences of 0, ahead of a runner-up at 1 to 4."""
+    luma = np.zeros((4, 4), dtype=np.int64)
+    luma[1, 2] = 8
+    for alpha in model.ALPHAS:
+        chroma = np.zeros((4, 4), dtype=np.int64)
+        chroma[1, 2] = alpha
+        stream.block(0, scan_residual(lone_levels(2, 1, 3)), luma=luma, transform=2, quantizer_set=quantizer_set)
+        for component in (1, 2):
+            stream.expected[len(stream.marks)] = ([0] * 16, alpha)
+            stream.block(component, chroma, ccp=1, transform=2, quantizer_set=quantizer_set)
 
 
 # Case: workload
@@ -515,6 +577,12 @@ def dense():
         for component in (0, 1, 2):
             stream.block(component, full_scale(rng, 32), segment=1, drain=drain)
             drain = False
+
+    # Place exact levels with transform skip at QP 4 and LAMBDA 0
+    stream.write(0x006, 4)
+    stream.write(0x007, 0)
+    egress_patterns(stream, 3)
+    weight_patterns(stream, 3)
     reference = emit(stream)
     check_dense(reference)
     return reference
@@ -524,7 +592,7 @@ def check_dense(reference):
     weight_block = reference.blocks[5]
     if weight_block.alpha != 8 or int(weight_block.applied[5, 7]) != 131071:
         raise ValueError("dense: the weight-8 sample does not apply to 131071")
-    noise_blocks = [reference.blocks[0]] + reference.blocks[-6:]
+    noise_blocks = [reference.blocks[0]] + reference.blocks[9:15]
     if not all(all(block.levels) for block in noise_blocks):
         raise ValueError("dense: a full-scale block has a zero level")
     saturated = sum(1 for block in reference.blocks for level in block.levels if abs(level) >= (1 << 22) - 2)

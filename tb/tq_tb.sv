@@ -14,6 +14,8 @@ module tq_tb;
   localparam int RESET_CYCLES = 16;
   localparam int RESET_SETTLE = 8;
   localparam int FIRST_ACCESS = 8;
+  localparam int READY_EDGE = 8;
+  localparam bit CHECK_READY_EDGE = 1'b0;
   localparam int IDLE_LIMIT = 10000;
   localparam int CYCLE_LIMIT = 300000;
   localparam int TAIL_CYCLES = 200;
@@ -116,6 +118,8 @@ module tq_tb;
   int idle_cycles = 0;
   int reset_age = 0;
   int since_release = 0;
+  int res_ready_edge = 0;
+  int rec_ready_edge = 0;
   bit released = 1'b0;
   bit finishing = 1'b0;
   int tail = 0;
@@ -415,6 +419,8 @@ module tq_tb;
   task automatic hold_reset();
     reset_age++;
     since_release = 0;
+    res_ready_edge = 0;
+    rec_ready_edge = 0;
     if (reset_age == 1 && released) begin
       resets_done++;
       stream_index++;
@@ -450,6 +456,17 @@ module tq_tb;
     idle_cycles = 0;
   endtask
 
+  // Edges count from the first rising edge of clk that samples rst_n high
+  task automatic check_ready_edges();
+    $display("reset release: res_ready first high at edge %0d, rec_ready at edge %0d", res_ready_edge,
+             rec_ready_edge);
+    if (!CHECK_READY_EDGE) return;
+    if (res_ready_edge != READY_EDGE) fail($sformatf("res_ready first high at edge %0d after release, not %0d",
+                                                     res_ready_edge, READY_EDGE));
+    if (rec_ready_edge != READY_EDGE) fail($sformatf("rec_ready first high at edge %0d after release, not %0d",
+                                                     rec_ready_edge, READY_EDGE));
+  endtask
+
   task automatic release_ry();
     while (luma_released < luma_count && release_cycle[luma_released] <= cycle) begin
       rec_limit += luma_beats[luma_released];
@@ -464,6 +481,11 @@ module tq_tb;
       $display("reset released at cycle %0d", cycle);
     end
     since_release++;
+
+    // Note the first edge after release with each ready high
+    if (res_ready_edge == 0 && res_ready) res_ready_edge = since_release;
+    if (rec_ready_edge == 0 && rec_ready) rec_ready_edge = since_release;
+    if (since_release == FIRST_ACCESS) check_ready_edges();
 
     // Check the first access after reset
     if (since_release > FIRST_ACCESS && res_position == 0)
