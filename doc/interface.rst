@@ -242,9 +242,10 @@ From the eighth rising edge of ``clk`` after ``rst_n`` falls, and until the
 reset pipe has released every unit, ``res_ready``, ``rec_ready`` and
 ``lvl_valid`` are low. In the first seven cycles the reset is still on its way
 through the synchronizer and the reset pipe, and a transfer in those cycles
-is lost. The block
-accepts its first transfer on each input no later than 8 cycles after
-``rst_n`` rises. Reset clears every buffer: blocks in flight, stored rY,
+is lost. Counting the first rising edge of ``clk`` that samples ``rst_n``
+high as edge 1, ``res_ready`` and ``rec_ready`` are low at edges 1 to 7 and
+high at edge 8, so the first transfer on each input is taken at exactly the
+eighth edge after release. Reset clears every buffer: blocks in flight, stored rY,
 pending configuration reads, and every configuration register.
 
 A reset of this block alone is allowed only if its neighbours restart with

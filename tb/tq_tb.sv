@@ -15,7 +15,6 @@ module tq_tb;
   localparam int RESET_SETTLE = 8;
   localparam int FIRST_ACCESS = 8;
   localparam int READY_EDGE = 8;
-  localparam bit CHECK_READY_EDGE = 1'b0;
   localparam int IDLE_LIMIT = 10000;
   localparam int CYCLE_LIMIT = 300000;
   localparam int TAIL_CYCLES = 200;
@@ -460,7 +459,6 @@ module tq_tb;
   task automatic check_ready_edges();
     $display("reset release: res_ready first high at edge %0d, rec_ready at edge %0d", res_ready_edge,
              rec_ready_edge);
-    if (!CHECK_READY_EDGE) return;
     if (res_ready_edge != READY_EDGE) fail($sformatf("res_ready first high at edge %0d after release, not %0d",
                                                      res_ready_edge, READY_EDGE));
     if (rec_ready_edge != READY_EDGE) fail($sformatf("rec_ready first high at edge %0d after release, not %0d",
