@@ -1,6 +1,6 @@
 // Cardona-TQ top level
 module tq_top #(
-  parameter LANES = 4
+  parameter LANES = 2
 ) (
   input  wire         clk,
   input  wire         rst_n,

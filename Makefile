@@ -1,0 +1,87 @@
+# Cardona-TQ build
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+VARIANT ?= a0
+BUILD ?= build
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG ?= signoff/tq.toml
+SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+OPENROAD ?= openroad
+
+# ABC hangs where TERM is unset or dumb, or TMPDIR is long
+ifneq ($(filter-out dumb,$(TERM)),)
+else
+export TERM = xterm
+endif
+export TMPDIR = /tmp
+
+WORK_HOME = $(abspath $(BUILD))/flow
+RESULTS = $(WORK_HOME)/results/asap7/tq/$(VARIANT)
+LOGS = $(WORK_HOME)/logs/asap7/tq/$(VARIANT)
+PLACED = $(RESULTS)/3_place.odb
+
+# The platform overwrites DONT_USE_CELLS, so it is set here. DFFHQx4 has no scan twin.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  PROJECT_DIR=$(CURDIR) \
+  WORK_HOME=$(WORK_HOME) \
+  FLOW_VARIANT=$(VARIANT) \
+  NUM_CORES=$(NUM_CORES) \
+  "DONT_USE_CELLS=$(DONT_USE)"
+
+.PHONY: synth floorplan place early check check-selftest test signoff-ci picture clean
+
+synth:
+	@mkdir -p $(BUILD)
+	$(ORFS) synth
+	@grep -E "Chip area|cells$$" $(WORK_HOME)/reports/asap7/tq/$(VARIANT)/synth_stat.txt | tail -2
+
+floorplan: synth
+	$(ORFS) floorplan
+
+place: floorplan
+	$(ORFS) place
+	@$(ORFS) elapsed
+
+early: $(PLACED)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED) --out $(BUILD)/signoff-early
+
+check: $(PLACED)
+	$(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py \
+	  --odb $(PLACED) --config flow/config.mk --stage place
+
+# Flip one CCP macro in a scratch copy of the placed design, which the check must reject.
+check-selftest: $(PLACED)
+	@mkdir -p $(BUILD)/selftest
+	SOURCE_ODB=$(PLACED) TARGET_ODB=$(BUILD)/selftest/flipped.odb \
+	  $(OPENROAD) -no_splash -exit -threads 1 scripts/flip_macro.tcl
+	@if $(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py \
+	  --odb $(BUILD)/selftest/flipped.odb --config flow/config.mk --stage place; then \
+	  echo "check-selftest: FAIL, the flipped macro was not found"; exit 1; \
+	else \
+	  echo "check-selftest: PASS, the flipped macro was found"; \
+	fi
+
+signoff-ci:
+	@mkdir -p $(BUILD)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff-ci
+
+test: signoff-ci
+	$(MAKE) place
+	$(MAKE) early
+	$(MAKE) check-selftest
+	$(MAKE) check
+
+picture: $(PLACED)
+	SOURCE_ODB=$(PLACED) IMAGE=$(BUILD)/$(VARIANT)_placed.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit scripts/picture.tcl
+
+# Any step of the stock flow, for example make flow-do-2_4_floorplan_pdn
+flow-%:
+	$(ORFS) $*
+
+clean:
+	rm -rf $(WORK_HOME)/*/asap7/tq/$(VARIANT) $(BUILD)/signoff-early $(BUILD)/signoff-ci $(BUILD)/selftest

@@ -1,0 +1,4 @@
+# Cardona-TQ scan shift mode
+
+set tq_mode shift
+source [file join [file dirname [info script]] tq.sdc]

@@ -1,0 +1,73 @@
+# Cardona-TQ constraints
+
+# Mode, func unless a mode file names another
+if {![info exists tq_mode]} {
+  set tq_mode func
+}
+set shift [expr {$tq_mode eq "shift"}]
+
+# Core clock
+create_clock -name clk -period [expr {$shift ? 10000 : 1000}] [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM and register file views are typical only, so their delays get 10%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# Test controls
+# Scan enable is held at its mode's value: low in func, high in shift.
+set_case_analysis $shift [get_ports scan_en]
+# Test mode is held at its mode's value. High in shift, where it also bypasses the reset synchronizer.
+set_case_analysis $shift [get_ports test_mode]
+
+# Boundary drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Port budgets from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Residual interface
+set residual_inputs [get_ports {res_valid res_first res_header[*] res_data[*]}]
+set_input_delay {*}$outside -max 400 $residual_inputs
+set_input_delay {*}$outside -min 0 $residual_inputs
+set_output_delay {*}$outside -max 400 [get_ports res_ready]
+set_output_delay {*}$outside -min 0 [get_ports res_ready]
+
+# Reconstructed luma interface
+set luma_inputs [get_ports {rec_valid rec_data[*]}]
+set_input_delay {*}$outside -max 500 $luma_inputs
+set_input_delay {*}$outside -min 0 $luma_inputs
+set_output_delay {*}$outside -max 500 [get_ports rec_ready]
+set_output_delay {*}$outside -min 0 [get_ports rec_ready]
+
+# Levels interface
+set level_outputs [get_ports {lvl_valid lvl_kind[*] lvl_data[*] lvl_trailer[*]}]
+set_output_delay {*}$outside -max 500 $level_outputs
+set_output_delay {*}$outside -min 0 $level_outputs
+set_input_delay {*}$outside -max 500 [get_ports lvl_ready]
+set_input_delay {*}$outside -min 0 [get_ports lvl_ready]
+
+# Scan interface, 40% of the period outside
+set scan_budget [expr {$shift ? 4000 : 400}]
+set_input_delay {*}$outside -max $scan_budget [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# Reset
+# rst_n is asserted asynchronously and clears the two flops of tq_reset_sync (in shift it also passes the
+# bypass). Bound its path to 800 ps, so that it reaches them within a cycle at every corner.
+set_max_delay 800 -ignore_clock_latency -from [get_ports rst_n]
+# The asynchronous reset has no hold relation to clk, so its hold check is dropped.
+set_false_path -hold -from [get_ports rst_n]

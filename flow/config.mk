@@ -1,0 +1,90 @@
+# Cardona-TQ flow settings
+
+export PLATFORM = asap7
+export DESIGN_NAME = tq_top
+export DESIGN_NICKNAME = tq
+
+PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export PROJECT_DIR
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+RTL_FILES ?= $(if $(wildcard $(PROJECT_DIR)/design.json),$(shell python3 -c \
+  'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))'))
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(RTL_FILES))
+ifneq ($(strip $(LANES)),)
+export VERILOG_TOP_PARAMS = LANES $(LANES)
+endif
+export SDC_FILE = $(PROJECT_DIR)/constraints/tq.sdc
+export TQ_SDC = $(SDC_FILE)
+
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# Map each module on its own, since ABC does not finish the flat transform stages in an hour
+export SYNTH_HIERARCHICAL = 1
+
+# Macro views
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Timing corners
+export CORNERS = ss ff
+export SS_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FF_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export HOLD_SLACK_MARGIN ?= 10
+export SETUP_SLACK_MARGIN ?= 0
+
+# Floorplan
+# The A0 outline is 1.6:1. B0 keeps the height and narrows DIE_WIDTH.
+export DIE_HEIGHT ?= 270
+export A0_WIDTH := $(shell awk "BEGIN { print $(DIE_HEIGHT) * 1.6 }")
+export DIE_WIDTH ?= $(A0_WIDTH)
+export CORE_MARGIN_UM ?= 1.08
+export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA = $(CORE_MARGIN_UM) $(CORE_MARGIN_UM) \
+  $(shell awk "BEGIN { print $(DIE_WIDTH) - $(CORE_MARGIN_UM), $(DIE_HEIGHT) - $(CORE_MARGIN_UM) }")
+export TARGET_UTILIZATION ?= 50
+export UTILIZATION_TOLERANCE ?= 5
+# Placement removes the mapper's buffers anyway, so the floorplan skips its timing repair
+export REMOVE_ABC_BUFFERS = 1
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
+export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/pins.tcl
+export EAST_PIN_PITCH ?= 0.768
+
+# Macros
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macro_place.tcl
+export MACRO_PLACE_HALO = 4 4
+export MACRO_ROWS_HALO_X = 3
+export MACRO_ROWS_HALO_Y = 1
+export STACK_INSET_UM ?= 30
+export TRANSPOSE_SPACING_UM ?= 10
+export TRANSPOSE_ORIENT ?= R0
+
+# Power grid
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+
+# Placement
+export PLACE_DENSITY ?= 0.62
+export GPL_TIMING_DRIVEN ?= 1
+export GPL_ROUTABILITY_DRIVEN ?= 1
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_gates.tcl
+export ASYNC_INPUTS = rst_n
+export SKIP_REPORT_METRICS ?= 1
+
+# Clock tree and routing
+export MAX_ROUTING_LAYER = M7
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/layer_rc.tcl
+
+# Vt mix and scan
+export SLVT_LIMIT_PCT = 32
+export SCAN_CHAINS = 16
+export SCAN_STITCH_STAGE =

@@ -1,0 +1,38 @@
+# Power grid
+
+# Connect supply pins
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid, with the block's supply pins on M9
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+# Rails on M1 and M2
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+
+# Straps on M5 and M6 over logic and macros
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# Top straps on M8 and M9, M7 is left to signals
+# The M8 straps lie between the M6 pairs, on four times their pitch, so that the via stacks from M5
+# to M8 never meet an M6 strap.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 21.6 -offset 2.4
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0
+
+# Vias between the layers
+# M6 and M8 run in parallel, so M8 is fed from M5 through a stack. The cut pitches keep the V6 and
+# V8 arrays at the spacing of the rule deck.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Macro grid, where the M5 straps meet the macros' M4 supply pins
+define_pdn_grid -name macros -voltage_domains CORE -macro \
+  -cells {fakeram7_64x256 fakeregfile_128x64} -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid macros -layers {M4 M5}

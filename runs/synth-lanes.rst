@@ -1,0 +1,65 @@
+Trial synthesis and the lane count
+==================================
+
+The full RTL was synthesized twice with the project's flow settings
+(``flow/config.mk``: slang front end, ``SYNTH_ARGS = -noabc``, empty adder
+map, LVT, RVT and SLVT, the stock Kogge-Stone carry map and ABC's speed
+script), once with ``LANES = 4`` and once with ``LANES = 2``. Both runs map
+each module with its own ABC call (``SYNTH_HIERARCHICAL = 1``). Flat runs at
+both lane counts were stopped after about 15 minutes in ABC on the top
+module, without a count.
+
+The RTL was that of commit ``d79d85f``, with the lane count given to the flow
+as ``VERILOG_TOP_PARAMS``. Counts are from ``synth_stat.txt`` and include the
+ABC buffers and the twelve macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lanes
+     - Cells
+     - Area (um², macros included)
+     - Flip-flops
+     - BUFx2 from ABC
+     - Synthesis time
+   * - 4
+     - 558,649
+     - 81,915
+     - 45,104
+     - 36,931
+     - 49 min
+   * - 2
+     - 351,769
+     - 56,714
+     - 34,008
+     - 23,497
+     - 27 min
+
+The largest modules at two lanes are the column transform lanes (105,516
+cells), the row transform lanes (80,228), the trellis (46,070) and the CCP
+unit (40,901). At four lanes the column lanes take 191,399 cells and the
+trellis 78,810.
+
+Decision
+--------
+
+``LANES`` is set to 2, the nearer of the two counts to the estimate of
+50,000 instances. The default of ``tq_top`` is now 2, so the testbench and
+every flow run build the same design. A 32x32 component block then takes 512
+cycles.
+
+Both counts are far above the estimate and above the specification's
+ceiling for synthesized cells (1.5 times 100,000). That miss is listed in
+``signoff/pending``. The transform lanes use one butterfly level and a full
+8-bit multiplier for every term, and the adders use the Kogge-Stone map.
+A third run at two lanes replaced the Kogge-Stone carry map with Yosys's
+Booth multipliers and its own carry network (``SYNTH_OPERATIONS_ARGS =
+-booth``). It gave 366,511 cells (57,200 um²) in 33 minutes, 4% more than the
+stock map, so the stock map stays. The next reduction is in the RTL: a
+second butterfly level in the transform lanes halves the even-column terms,
+which removes a quarter of their multipliers and adder trees.
+
+The bench at two lanes (``signoff run signoff/tq.toml --only bench`` on a
+copy with the default changed) passed every run, with a block time of 512
+cycles and luma and chroma latencies of 865 cycles, against the scaled limits
+of 1,080 and 1,592 cycles.
