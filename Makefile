@@ -69,11 +69,15 @@ signoff-ci:
 	@mkdir -p $(BUILD)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff-ci
 
+# CI places a variant of its own without timing-driven placement, which takes most of an hour at this size.
+# The gates, the early sign-off and the floorplan check then judge the same netlist, floorplan and constraints.
+CI_VARIANT ?= ci
+
 test: signoff-ci
-	$(MAKE) place
-	$(MAKE) early
-	$(MAKE) check-selftest
-	$(MAKE) check
+	$(MAKE) place VARIANT=$(CI_VARIANT) GPL_TIMING_DRIVEN=0
+	$(MAKE) early VARIANT=$(CI_VARIANT)
+	$(MAKE) check-selftest VARIANT=$(CI_VARIANT)
+	$(MAKE) check VARIANT=$(CI_VARIANT)
 
 picture: $(PLACED)
 	SOURCE_ODB=$(PLACED) IMAGE=$(BUILD)/$(VARIANT)_placed.png QT_QPA_PLATFORM=offscreen \

@@ -108,7 +108,8 @@ or flow run that covers it. Bench runs are the ``+test=`` entries of
      - high
      - Each unit's piped reset is ORed into the enable of every clock gate it owns, the rate-table groups included, and
        the minimum reset length covers the reset pipe.
-     - bench ``reset_min``, four-state reset simulation
+     - bench ``reset_min`` (reset at the minimum length in mid-traffic). The four-state reset simulation is not
+       written yet.
 
 Gaps settled in the specification
 ---------------------------------

@@ -17,6 +17,11 @@ the trellis and egress move LANES samples a cycle. The CCP apply read, the row
 stage, the transpose and the column stage move ``W = 2 * LANES``, because once
 in each transform unit they carry two blocks in one block time.
 
+The block is built with ``LANES = 2``, the default of ``tq_top``. The trial
+synthesis gave 558,649 cells at four lanes and 351,769 at two, so two lanes
+came nearer the estimate of 50,000 instances. A 32x32 block then takes 512
+cycles, the luma latency limit is 1,080 cycles and the chroma limit 1,592.
+
 .. list-table::
    :header-rows: 1
 
@@ -205,16 +210,20 @@ fill and decap excluded) over the core area less the macros and the keep-out.
      - 12,449 um²
    * - Four 128x64 macros, 8.36 x 33.6 um each
      - 1,124 um²
-   * - Keep-out at 160 um height (40 x 40 um)
-     - 1,600 um²
-   * - Free area of a 256 x 160 um core
-     - 25,788 um²
-   * - Cells at 50% utilization of that core
-     - 12,894 um²
+   * - Keep-out at 270 um height (67.5 x 67.5 um)
+     - 4,556 um²
+   * - Core of the 432 x 270 um A0 outline (1.08 um margin)
+     - 115,128 um²
+   * - Free area (core less macros and keep-out)
+     - 96,999 um²
+   * - Cells at 50% utilization
+     - 48,500 um²
 
-The A0 outline is set from the trial synthesis so that the placed cell area
-is 50% of the free area. B0 keeps the height, loses about 5% of the width at
-the east edge and lands near 55%.
+The A0 outline is set from the trial synthesis at two lanes, whose 43,470 um²
+of logic (without macros) grows to about 48,000 um² with scan flops, taps and
+placement buffering, so that the placed cell area is near 50% of the free
+area. The outline is fixed at the first full pass. B0 keeps the height, loses
+about 5% of the width at the east edge and lands near 55%.
 
 Each group of four 64x256 macros is a 2x2 stack, 66.5 x 93.6 um, with its two
 columns back to back. The east column is mirrored, so the west column's pins

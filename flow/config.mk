@@ -73,7 +73,9 @@ export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 # Placement
 export PLACE_DENSITY ?= 0.62
 export GPL_TIMING_DRIVEN ?= 1
-export GPL_ROUTABILITY_DRIVEN ?= 1
+# The routability mode inflated cells by 0.04% an iteration and did not converge in 14 iterations, so
+# congestion is judged at global routing instead.
+export GPL_ROUTABILITY_DRIVEN ?= 0
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_gates.tcl
 export ASYNC_INPUTS = rst_n
 export SKIP_REPORT_METRICS ?= 1

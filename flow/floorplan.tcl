@@ -22,10 +22,12 @@ foreach layer_name {M1 M2 M3 M4 M5 M6 M7} {
 }
 
 # Shorten the rows that enter it, so that no tap, rail or cell is placed there
+# The row that stands on its top edge is shortened too. Its lower rail runs along that edge, and the
+# routing blockage removes the part above the keep-out, which left its cells there without VSS.
 set site_rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] >= $keepout_y1 || [$box xMin] >= $keepout_x1} continue
+  if {[$box yMin] > $keepout_y1 || [$box xMin] >= $keepout_x1} continue
   lappend site_rows $row
 }
 foreach row $site_rows {

@@ -2,20 +2,17 @@
 
 read_db $::env(SOURCE_ODB)
 
-# Save at about 1,200 pixels across
+# Save at about 600 pixels across
 set die [[ord::get_db_block] getDieArea]
-set ::resolution [expr {[ord::dbu_to_microns [$die dx]] / 1200.0}]
+set ::resolution [expr {[ord::dbu_to_microns [$die dx]] / 600.0}]
 
-# Show cells, macros, pins and blockages, without the power grid and routing
+# Show cells coloured by module, macros, blockages and the M1 rails, without names or signal routing
 gui::show {
-  gui::set_display_controls "*" visible false
-  gui::set_display_controls "Layers/*" visible true
-  gui::set_display_controls "Instances/*" visible true
-  gui::set_display_controls "Shape Types/*" visible true
-  gui::set_display_controls "Shape Types/Routing/*" visible false
-  gui::set_display_controls "Misc/Instances/Pins" visible true
-  gui::set_display_controls "Misc/Instances/Blockages" visible true
-  gui::set_display_controls "Misc/Scale bar" visible true
+  gui::set_display_controls "*" visible true
+  gui::set_display_controls "Layers/*" visible false
+  gui::set_display_controls "Layers/M1" visible true
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Misc/Instances/Names" visible false
   gui::fit
   save_image -resolution $::resolution $::env(IMAGE)
 } false

@@ -1,0 +1,72 @@
+Flow runs
+=========
+
+Each row is one run of the flow on the committed files of the commit named.
+Slack is at the slow corner (SS) for setup and the fast corner (FF) for hold,
+from OpenROAD's placement estimate unless the stage says otherwise. Area is
+the standard-cell area without macros. A dash means the stage did not reach
+that figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um²)
+     - Record
+   * - synth-l4
+     - d79d85f
+     - synthesis, LANES = 4
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 68,670
+     - ``synth-lanes.rst``
+   * - synth-l2
+     - d79d85f
+     - synthesis, LANES = 2
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 43,470
+     - ``synth-lanes.rst``
+   * - synth-l2-booth
+     - d79d85f
+     - synthesis, LANES = 2, Booth map
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 43,940
+     - ``synth-lanes.rst``
+   * - place-a0-1
+     - 3e1ed96
+     - global placement, stopped
+     - \-
+     - \-
+     - \-
+     - 4.8% of tiles (placer estimate)
+     - \-
+     - \-
+     - ``place-a0.rst``
+   * - place-a0-2
+     - 3e1ed96
+     - detailed placement, stopped by the supply gate
+     - -391.6
+     - -643.4
+     - -11.9
+     - \-
+     - \-
+     - 48,928
+     - ``place-a0.rst``

@@ -1,0 +1,109 @@
+A0 placement
+============
+
+Run place-a0-1
+--------------
+
+The first placement of the two-lane netlist (351,769 cells, commit
+``3e1ed96`` settings with ``DIE_HEIGHT = 270``) on the 432 x 270 um outline
+ran the stock global placement with timing-driven and routability-driven
+modes. The floorplan removed 26,349 mapper buffers and swapped 33,411 flops
+to SDFH. Timing-driven placement then added 12,074 buffers on 2,254 nets for
+slew, capacitance and long wires (+11.6% area) and raised the target density
+from 0.62 to 0.68.
+
+The routability loop did not converge. Over 14 iterations the placer's
+routing estimate stayed at 4.8% overflowed tiles, and each iteration inflated
+the cells by only 0.04% before reverting to its snapshot::
+
+    [INFO GPL-0040] Routability iteration: 14
+    [INFO GPL-0041] Total routing overflow: 304.2452
+    [INFO GPL-0042] Number of overflowed tiles: 17173 (4.80%)
+    [INFO GPL-0087] Routability end iteration: increase inflation and revert back to snapshot.
+
+The run was stopped after 40 minutes in global placement. The next run turns
+the routability mode off (``GPL_ROUTABILITY_DRIVEN = 0``) and judges
+congestion at global routing instead, where the router's own map shows where
+the demand is.
+
+Run place-a0-2
+--------------
+
+The same netlist and floorplan, placed again from the pin placement with
+``GPL_ROUTABILITY_DRIVEN = 0``. Global placement took 54 minutes, most of it
+in the two timing-driven rounds of repair_design, and reached an overflow of
+0.1. Resizing added 40 buffers, and detailed placement was legal (0 overlaps,
+0 site or row problems).
+
+The placement gates then stopped the stage on an unconnected supply::
+
+    [WARNING PSM-0039] Unconnected instance u_col/u_core/_117287_/VSS at location (65.826um, 67.500um).
+    [ERROR PSM-0069] Check connectivity failed on VSS.
+    Placed timing at ss: setup WNS -391.6 ps, TNS -643429.6 ps, hold WNS 11.9 ps
+    Placed timing at ff: setup WNS 222.3 ps, TNS 0.0 ps, hold WNS -11.9 ps
+    Placement gate: check_power_grid VSS: PSM-0069
+    [ERROR FLW-0905] 1 placement gate failures
+
+All 30 cells lay in the row whose lower edge is the keep-out's top edge, west
+of x = 67.5 um. That row's VSS rail runs along the edge, and the M1 routing
+blockage of the keep-out removed the rail over that length, so the cells
+there had none. The floorplan now shortens that row as well
+(``flow/floorplan.tcl``).
+
+The worst setup paths at SS run from the column stage's block descriptor
+into the butterfly registers of ``tq_xform_core``. The descriptor is decoded
+into the transform type and the used-input mask, buffered out to all 64 sums
+and differences (200 ps of buffer tree), and each operand is muxed before its
+19-bit adder, which then takes about 800 ps::
+
+    Startpoint: u_col/full_desc[4]$_DFFE_PP_
+    Endpoint: u_col/u_core/fold_odd[193]$_SDFFCE_PP0P_
+         2    1.6   32.7   60.3   60.3 v u_col/full_desc[4]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+         4   15.7   90.0   58.7  149.7 ^ u_col/u_core/_111585_/Y (XNOR2x2_ASAP7_75t_SL)
+        20   14.7   35.2   33.9  321.1 ^ u_col/u_core/place114203/Y (BUFx6f_ASAP7_75t_L)
+         ...
+                                1347.6   data arrival time
+                                 946.2   data required time
+                                -401.5   slack (VIOLATED)
+
+Of the 300 worst endpoints, 282 are these butterfly registers in the column
+stage. The others are the column stage's partial and lane sums (-326 ps) and
+the CCP unit's SAD sums (``u_ccp/b_sum``, -313 ps). The total negative slack
+of -643 ns shows that many more endpoints fail. The fix is in the RTL: decode
+the descriptor one stage earlier into replicated registers, and form the
+sums and differences from registered operands without a mux in front of the
+adder. No synthesis setting was found that shortens the adders: a run with
+``ABC_CLOCK_PERIOD_IN_PS = 600`` gave a netlist identical to the one at 1000
+(same SHA-1), and in a test of one 19-bit add behind a mux the Kogge-Stone
+map and Yosys's own carry network both took about 505 ps at SS in RVT.
+
+The layout picture in the README is of this run's resized database
+(``3_4_place_resized.odb``, before detailed placement), since the stage
+stopped before it wrote the final one. The floorplan check on that database
+passed 17 of 18 items; it failed the keep-out item on one cell that global
+placement had left inside the keep-out before legalization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - place-a0-2
+   * - Cells after placement
+     - 384,282
+   * - Utilization (check_floorplan)
+     - 50.4% (48,928 um² in 97,144 um²)
+   * - SLVT share
+     - 12.5%
+   * - Setup WNS at SS
+     - -391.6 ps
+   * - Setup TNS at SS
+     - -643.4 ns
+   * - Hold WNS at FF (ideal clocks)
+     - -11.9 ps
+   * - Global placement time
+     - 54 min on 8 threads
+
+Run place-a0-3
+--------------
+
+PLACEHOLDER
