@@ -37,25 +37,28 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Residual interface
+# Residual interface, 40% of the period outside
+set residual_budget [expr {$shift ? 4000 : 400}]
 set residual_inputs [get_ports {res_valid res_first res_header[*] res_data[*]}]
-set_input_delay {*}$outside -max 400 $residual_inputs
+set_input_delay {*}$outside -max $residual_budget $residual_inputs
 set_input_delay {*}$outside -min 0 $residual_inputs
-set_output_delay {*}$outside -max 400 [get_ports res_ready]
+set_output_delay {*}$outside -max $residual_budget [get_ports res_ready]
 set_output_delay {*}$outside -min 0 [get_ports res_ready]
 
-# Reconstructed luma interface
+# Reconstructed luma interface, 50% of the period outside
+set luma_budget [expr {$shift ? 5000 : 500}]
 set luma_inputs [get_ports {rec_valid rec_data[*]}]
-set_input_delay {*}$outside -max 500 $luma_inputs
+set_input_delay {*}$outside -max $luma_budget $luma_inputs
 set_input_delay {*}$outside -min 0 $luma_inputs
-set_output_delay {*}$outside -max 500 [get_ports rec_ready]
+set_output_delay {*}$outside -max $luma_budget [get_ports rec_ready]
 set_output_delay {*}$outside -min 0 [get_ports rec_ready]
 
-# Levels interface
+# Levels interface, 50% of the period outside
+set level_budget [expr {$shift ? 5000 : 500}]
 set level_outputs [get_ports {lvl_valid lvl_kind[*] lvl_data[*] lvl_trailer[*]}]
-set_output_delay {*}$outside -max 500 $level_outputs
+set_output_delay {*}$outside -max $level_budget $level_outputs
 set_output_delay {*}$outside -min 0 $level_outputs
-set_input_delay {*}$outside -max 500 [get_ports lvl_ready]
+set_input_delay {*}$outside -max $level_budget [get_ports lvl_ready]
 set_input_delay {*}$outside -min 0 [get_ports lvl_ready]
 
 # Scan interface, 40% of the period outside
