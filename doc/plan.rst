@@ -308,7 +308,7 @@ beat with the model. Its runs are listed in ``design.json`` and each review
 finding names its run in the design review table.
 
 The mutant check draws 30 mutants over all modules and 20 in control logic.
-At two lanes the bench catches 27 and 19 of them. The survivors were studied
+At two lanes the bench catches 29 and 19 of them. The survivors were studied
 by reading the RTL and by directed runs, not by a formal proof:
 
 .. list-table::
@@ -316,11 +316,6 @@ by reading the RTL and by directed runs, not by a formal proof:
 
    * - Mutant
      - Why no test shows it
-   * - Column stage, ``transform == 2'd1`` with bit 0 stuck at 0 (line 1, slot 6)
-     - It changes the slot's target only for DST descriptors larger than 4x4, which ingress drops as malformed
-   * - Row stage, ``slot < 5'd4`` with bit 5 of the constant inverted (line 0, slot 14)
-     - It writes lane 0 of a DST beat into slot 14, which only 32x32 DCT and transform-skip rows read, and each of
-       those rewrites the slot first
    * - Transpose bank 3, write clock inverted
      - Enable, address and data come from flops, so the write moves half a cycle earlier with the same values. The
        presence bits keep a read and a write of one word a full cycle apart, so no read can see the difference

@@ -25,34 +25,46 @@ module tq_xform_row #(
   localparam [2:0] W_LOG2 = (LANES == 4) ? 3'd3 : 3'd2;
   localparam [4:0] W_COUNT = 5'd2 * LANES[4:0];
 
-  // Slot s of a gathered row holds the sample that the butterfly pairs with
-  // slot 31 - s, so the butterfly needs no size multiplexer. Skip places even
-  // columns low and odd columns high, and DST keeps every sample twice.
+  // Slot s pairs with slot 31 - s. The first quarter of a DCT line sits in
+  // the lowest slots, the middle half around slot 16 and the last quarter
+  // in the highest slots, so the folds of the lanes pair fixed slots at
+  // every size. Skip and DST place their samples where the lanes take them
+  // without a sum.
   function [5:0] slot_column;
     input [4:0] slot;
     input [1:0] size;
     input [1:0] transform;
+    reg   [5:0] quarter;
+    reg   [5:0] column;
     begin
-      slot_column = 6'd0;
-      if (transform == 2'd1) begin
-        if (slot < 5'd4) begin
-          slot_column = {1'b1, slot};
-        end else if (slot >= 5'd28) begin
-          slot_column = {1'b1, 5'd31 - slot};
+      quarter = 6'd1 << size;
+      case (transform)
+        2'd1: begin
+          column      = {1'b0, slot[4] ? 5'd31 - slot : (slot[3] ? 5'd15 - slot : slot)};
+          slot_column = {(slot[3:2] == 2'b11) || (!slot[4] && (slot[3:2] == 2'b00)), column[4:0]};
         end
-      end else if (transform == 2'd2) begin
-        if ({1'b0, slot} < (6'd2 << size)) begin
-          slot_column = {1'b1, slot[3:0], 1'b0};
-        end else if ({1'b0, slot} >= 6'd32 - (6'd2 << size)) begin
-          slot_column = {1'b1, 5'd31 - {slot[3:0], 1'b0}};
+        2'd2: begin
+          if (slot[4]) begin
+            column = {1'b0, ~slot[3:0], 1'b1};
+          end else if (slot[3]) begin
+            column = {1'b0, ~slot[2:0], 2'b10};
+          end else begin
+            column = {1'b0, slot[2] ? ~slot[1:0] : slot[1:0], slot[2], 2'b00};
+          end
+          slot_column = {column < (6'd4 << size), column[4:0]};
         end
-      end else begin
-        if ({1'b0, slot} < (6'd2 << size)) begin
-          slot_column = {1'b1, slot};
-        end else if ({1'b0, slot} >= 6'd32 - (6'd2 << size)) begin
-          slot_column = {1'b1, slot + (5'd4 << size)};
+        default: begin
+          if ({1'b0, slot} < quarter) begin
+            slot_column = {1'b1, slot};
+          end else if ({1'b0, slot} >= 6'd32 - quarter) begin
+            column      = {1'b0, slot} + (quarter << 2) - 6'd32;
+            slot_column = {1'b1, column[4:0]};
+          end else begin
+            column      = {1'b0, slot} + (quarter << 1) - 6'd16;
+            slot_column = {({1'b0, slot} >= 6'd16 - quarter) && ({1'b0, slot} < 6'd16 + quarter), column[4:0]};
+          end
         end
-      end
+      endcase
     end
   endfunction
 

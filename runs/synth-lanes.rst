@@ -63,3 +63,35 @@ The bench at two lanes (``signoff run signoff/tq.toml --only bench`` on a
 copy with the default changed) passed every run, with a block time of 512
 cycles and luma and chroma latencies of 865 cycles, against the scaled limits
 of 1,080 and 1,592 cycles.
+
+Transform lanes folded again
+----------------------------
+
+The transform lanes were then rewritten. Even columns fold a second time, to
+8 terms (a third time at four lanes, to 4 terms for column 0), unused slots
+get a zero coefficient instead of a mask, and the coefficient tables hold
+radix-4 digits, so each product is a sum of three or four shifted operands.
+Results at the ports are unchanged, and the bench figures stay at 512, 865
+and 865 cycles at two lanes and 256, 464 and 464 at four.
+
+An ORFS synthesis at two lanes gave 302,253 cells (51,269 um² with the
+macros, 33,002 flip-flops), against 351,769 before. The column lanes fell
+from 105,516 to 82,011 cells and the row lanes from 80,228 to 56,811. That
+run read the RTL before two last edits: a multiplexer that exists only at
+four lanes was simplified, and a table condition was rewritten with the same
+truth table. A generic Yosys count of the final files gave 227,032 cells for
+``tq_top`` at two lanes (284,071 before) and 350,109 at four (487,344 before).
+
+The path into the fold registers now passes two adders in series, three and
+a multiplexer at four lanes, where it passed one. That path was already the
+worst at placement (run place-a0-2), so the next placement must show whether
+the folds need a register stage between them. The placements in
+``place-a0.rst`` are of the RTL before this change.
+
+The new lanes were compared with the old ones cycle by cycle in a four-state
+Icarus simulation of the row and column stages alone (random blocks of every
+size and transform, full-range samples, random back-pressure), with no
+difference and no unknown output. Unused slots now rely on a zero
+coefficient, since a Booth partial product is an AND of the digit and the
+operand. Gate-level simulation, which would show whether an unknown operand
+stays masked in the netlist, has not been run.
