@@ -58,11 +58,14 @@ check-selftest: $(PLACED)
 	@mkdir -p $(BUILD)/selftest
 	SOURCE_ODB=$(PLACED) TARGET_ODB=$(BUILD)/selftest/flipped.odb \
 	  $(OPENROAD) -no_splash -exit -threads 1 scripts/flip_macro.tcl
-	@if $(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py \
-	  --odb $(BUILD)/selftest/flipped.odb --config flow/config.mk --stage place; then \
-	  echo "check-selftest: FAIL, the flipped macro was not found"; exit 1; \
+	@status=0; \
+	$(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py \
+	  --odb $(BUILD)/selftest/flipped.odb --config flow/config.mk --stage place > $(BUILD)/selftest/check.log 2>&1 || status=$$?; \
+	cat $(BUILD)/selftest/check.log; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL CCP stack orientation" $(BUILD)/selftest/check.log; then \
+	  echo "check-selftest: PASS, the check rejected the flipped macro"; \
 	else \
-	  echo "check-selftest: PASS, the flipped macro was found"; \
+	  echo "check-selftest: FAIL, the check did not reject the flipped macro"; exit 1; \
 	fi
 
 signoff-ci:

@@ -20,6 +20,6 @@ set y [$box yMin]
 $flipped setPlacementStatus PLACED
 $flipped setOrient R0
 $flipped setLocation $x $y
-$flipped setPlacementStatus FIXED
+$flipped setPlacementStatus FIRM
 puts "Flipped [$flipped getName] to R0"
 write_db $::env(TARGET_ODB)
