@@ -112,6 +112,7 @@ module tq_xform_col #(
   reg        full_first;
   reg        full_last;
   reg [44:0] full_desc;
+  reg [7:0]  full_dct;
   wire       take;
 
   assign tc_ready = !full || take;
@@ -139,6 +140,14 @@ module tq_xform_col #(
     end
   end
 
+  // Decode the fold control with the descriptor, so the lanes' first fold
+  // sees a register. The copies share its load among the pairs.
+  always @(posedge gclk) begin
+    if (tc_fire && complete) begin
+      full_dct <= {8{(transform != 2'd1) && (transform != 2'd2)}};
+    end
+  end
+
   tq_xform_core #(
     .LANES    (LANES),
     .IN_BITS  (24),
@@ -156,6 +165,7 @@ module tq_xform_col #(
     .line_first (full_first),
     .line_last  (full_last),
     .line_desc  (full_desc),
+    .line_dct   (full_dct),
     .busy       (busy),
     .out_valid  (ct_valid),
     .out_ready  (ct_ready),

@@ -16,6 +16,7 @@ module tq_xform_core #(
   input  wire                        line_first,
   input  wire                        line_last,
   input  wire [44:0]                 line_desc,
+  input  wire [7:0]                  line_dct,
   output wire                        busy,
   output wire                        out_valid,
   input  wire                        out_ready,
@@ -27,77 +28,18 @@ module tq_xform_core #(
   output wire [44:0]                 out_desc
 );
 
-  localparam W          = 2 * LANES;
-  localparam THIRD_FOLD = (LANES % 4 == 0);
-  localparam ODD_BITS   = IN_BITS + 1;
-  localparam HALF_BITS  = IN_BITS + 2;
-  localparam LOW_BITS   = IN_BITS + 2 + THIRD_FOLD;
-  localparam EVEN_BITS  = 8 * LOW_BITS + 8 * HALF_BITS;
-  localparam SUM_BITS   = IN_BITS + 12;
-  localparam META_BITS  = 45 + 4 + 5 + 2;
+  localparam W           = 2 * LANES;
+  localparam THIRD_FOLD  = (LANES % 4 == 0);
+  localparam FOLD_STAGES = 1 + THIRD_FOLD;
+  localparam ODD_BITS    = IN_BITS + 1;
+  localparam HALF_BITS   = IN_BITS + 2;
+  localparam LOW_BITS    = IN_BITS + 2 + THIRD_FOLD;
+  localparam EVEN_BITS   = 8 * LOW_BITS + 8 * HALF_BITS;
+  localparam SUM_BITS    = IN_BITS + 12;
+  localparam META_BITS   = 45 + 4 + 5 + 2;
   localparam [4:0] STEP = LANES[4:0];
 
   genvar line, n, c, d;
-
-  // Slot s pairs with slot 31 - s, and the slots of a DCT line are laid out
-  // so that the first two folds pair two samples or two stale slots. The
-  // coefficient tables give stale operands a zero weight, and the partial
-  // products of a zero weight are zero even for unknown operands.
-  wire [1:0] line_size      = line_desc[3:2];
-  wire [1:0] line_transform = line_desc[5:4];
-  wire       line_dct       = (line_transform != 2'd1) && (line_transform != 2'd2);
-
-  wire [2*EVEN_BITS-1:0]   even_in;
-  wire [2*16*ODD_BITS-1:0] odd_in;
-
-  generate
-    for (line = 0; line < 2; line = line + 1) begin : g_fold
-      wire [16*ODD_BITS-1:0] sums;
-      wire [8*HALF_BITS-1:0] sum_sums;
-
-      // fold the gathered pair
-      for (n = 0; n < 16; n = n + 1) begin : g_pair
-        wire [IN_BITS-1:0]         low_in  = line_data[(32*line+n)*IN_BITS +: IN_BITS];
-        wire [IN_BITS-1:0]         high_in = line_data[(32*line+31-n)*IN_BITS +: IN_BITS];
-        wire signed [ODD_BITS-1:0] low  = {low_in[IN_BITS-1], low_in};
-        wire signed [ODD_BITS-1:0] high = {high_in[IN_BITS-1], high_in};
-        assign sums[n*ODD_BITS +: ODD_BITS] = low + (line_dct ? high : {ODD_BITS{1'b0}});
-        assign odd_in[(16*line+n)*ODD_BITS +: ODD_BITS] = (line_dct ? low : {ODD_BITS{1'b0}}) - high;
-      end
-
-      // fold the sums again for the even columns
-      for (n = 0; n < 8; n = n + 1) begin : g_half
-        wire [ODD_BITS-1:0]         low_in  = sums[n*ODD_BITS +: ODD_BITS];
-        wire [ODD_BITS-1:0]         high_in = sums[(15-n)*ODD_BITS +: ODD_BITS];
-        wire signed [HALF_BITS-1:0] low  = {low_in[ODD_BITS-1], low_in};
-        wire signed [HALF_BITS-1:0] high = {high_in[ODD_BITS-1], high_in};
-        assign sum_sums[n*HALF_BITS +: HALF_BITS] = low + (line_dct ? high : {HALF_BITS{1'b0}});
-        assign even_in[line*EVEN_BITS+8*LOW_BITS+n*HALF_BITS +: HALF_BITS] = (line_dct ? low : {HALF_BITS{1'b0}}) - high;
-      end
-
-      // At four lanes column 0 only sees multiples of four, so its sums are
-      // folded once more. Sum n pairs with N/4 - 1 - n, and a 4-point line
-      // has no third fold. Skip keeps its second sample at 7 - n.
-      if (THIRD_FOLD) begin : g_quarter
-        wire [1:0] pair_size = line_dct ? line_size : 2'd3;
-
-        for (n = 0; n < 4; n = n + 1) begin : g_pair
-          wire [HALF_BITS-1:0] low_in   = sum_sums[n*HALF_BITS +: HALF_BITS];
-          wire [HALF_BITS-1:0] outer_in = sum_sums[(7-n)*HALF_BITS +: HALF_BITS];
-          wire [HALF_BITS-1:0] inner_in = sum_sums[(3-n)*HALF_BITS +: HALF_BITS];
-          wire [HALF_BITS-1:0] high_in  = (pair_size == 2'd3 || n >= 2) ? outer_in :
-                                          (pair_size == 2'd2 || n == 1) ? inner_in :
-                                          (pair_size == 2'd1) ? sum_sums[HALF_BITS +: HALF_BITS] : {HALF_BITS{1'b0}};
-          wire signed [LOW_BITS-1:0] low  = {low_in[HALF_BITS-1], low_in};
-          wire signed [LOW_BITS-1:0] high = {high_in[HALF_BITS-1], high_in};
-          assign even_in[line*EVEN_BITS+n*LOW_BITS +: LOW_BITS]     = low + (line_dct ? high : {LOW_BITS{1'b0}});
-          assign even_in[line*EVEN_BITS+(4+n)*LOW_BITS +: LOW_BITS] = (line_dct ? low : {LOW_BITS{1'b0}}) - high;
-        end
-      end else begin : g_half_only
-        assign even_in[line*EVEN_BITS +: 8*LOW_BITS] = sum_sums;
-      end
-    end
-  endgenerate
 
   // issue one column group per cycle
   reg        advance;
@@ -108,12 +50,12 @@ module tq_xform_core #(
   reg        stage2_valid;
   reg        stage3_valid;
 
-  reg [2*EVEN_BITS-1:0]    fold_even;
-  reg [2*16*ODD_BITS-1:0]  fold_odd;
-  reg [44:0]               fold_desc;
-  reg [3:0]                fold_pair;
-  reg                      fold_first;
-  reg                      fold_last;
+  reg [44:0] fold_desc;
+  reg [3:0]  fold_pair;
+  reg        fold_first;
+  reg        fold_last;
+
+  wire [1:0] line_size = line_desc[3:2];
 
   wire       take     = advance && line_valid && !more_groups;
   wire       issue    = advance && (more_groups || line_valid);
@@ -137,11 +79,9 @@ module tq_xform_core #(
     end
   end
 
-  // load the butterfly registers with the first issue of a pair
+  // keep the line marks for the later groups
   always @(posedge gclk) begin
     if (take) begin
-      fold_even  <= even_in;
-      fold_odd   <= odd_in;
       fold_desc  <= line_desc;
       fold_pair  <= line_pair;
       fold_first <= line_first;
@@ -149,9 +89,147 @@ module tq_xform_core #(
     end
   end
 
-  // stop the pipeline clock on a stall, so its registers need no enables
-  wire pipe_enable = reset || (advance && (more_groups || line_valid || stage0_valid || stage1_valid || stage2_valid));
+  // Each fold stage holds one adder, so the butterfly registers are filled
+  // one cycle after the take at two lanes and two cycles after it at four.
+  // The fold stages run on the pipeline clock and the issued groups wait as
+  // many stages before the multipliers, so a stall holds both in step.
   wire pipe_clk;
+
+  wire [2*EVEN_BITS-1:0]   fold_even;
+  wire [2*16*ODD_BITS-1:0] fold_odd;
+
+  // Slot s pairs with slot 31 - s, and the slots of a DCT line are laid out
+  // so that the first two folds pair two samples or two stale slots. The
+  // coefficient tables give stale operands a zero weight, and the partial
+  // products of a zero weight are zero even for unknown operands. The
+  // transform type only selects behind each adder, so its fanout runs in
+  // parallel with the carry. Skip and DST therefore pass the high sample
+  // of a difference without its sign.
+  generate
+    for (line = 0; line < 2; line = line + 1) begin : g_fold
+      reg [16*ODD_BITS-1:0] first_sum;
+      reg [16*ODD_BITS-1:0] first_diff;
+      reg [1:0]             first_dct;
+      reg [1:0]             first_size;
+
+      // fold the gathered pair
+      for (n = 0; n < 16; n = n + 1) begin : g_pair
+        wire                       dct     = line_dct[4*line+n/4];
+        wire [IN_BITS-1:0]         low_in  = line_data[(32*line+n)*IN_BITS +: IN_BITS];
+        wire [IN_BITS-1:0]         high_in = line_data[(32*line+31-n)*IN_BITS +: IN_BITS];
+        wire signed [ODD_BITS-1:0] low  = {low_in[IN_BITS-1], low_in};
+        wire signed [ODD_BITS-1:0] high = {high_in[IN_BITS-1], high_in};
+
+        always @(posedge gclk) begin
+          if (take) begin
+            first_sum[n*ODD_BITS +: ODD_BITS]  <= dct ? low + high : low;
+            first_diff[n*ODD_BITS +: ODD_BITS] <= dct ? low - high : high;
+          end
+        end
+      end
+
+      always @(posedge gclk) begin
+        if (take) begin
+          first_dct  <= {line_dct[4*line+2], line_dct[4*line]};
+          first_size <= line_dct[4*line] ? line_size : 2'd3;
+        end
+      end
+
+      // fold the sums again for the even columns
+      wire [8*HALF_BITS-1:0] half_sum;
+      reg  [8*HALF_BITS-1:0] second_diff;
+      reg  [16*ODD_BITS-1:0] second_odd;
+
+      for (n = 0; n < 8; n = n + 1) begin : g_half
+        wire                        dct     = first_dct[n/4];
+        wire [ODD_BITS-1:0]         low_in  = first_sum[n*ODD_BITS +: ODD_BITS];
+        wire [ODD_BITS-1:0]         high_in = first_sum[(15-n)*ODD_BITS +: ODD_BITS];
+        wire signed [HALF_BITS-1:0] low  = {low_in[ODD_BITS-1], low_in};
+        wire signed [HALF_BITS-1:0] high = {high_in[ODD_BITS-1], high_in};
+
+        assign half_sum[n*HALF_BITS +: HALF_BITS] = dct ? low + high : low;
+
+        always @(posedge pipe_clk) begin
+          second_diff[n*HALF_BITS +: HALF_BITS] <= dct ? low - high : high;
+        end
+      end
+
+      always @(posedge pipe_clk) begin
+        second_odd <= first_diff;
+      end
+
+      // At four lanes column 0 only sees multiples of four, so its sums are
+      // folded once more. Sum n pairs with N/4 - 1 - n, and a 4-point line
+      // has no third fold. Skip keeps its second sample at 7 - n. The partner
+      // is selected behind the second fold, so the third fold starts from
+      // registers.
+      if (THIRD_FOLD) begin : g_quarter
+        reg [4*HALF_BITS-1:0] second_low;
+        reg [4*HALF_BITS-1:0] second_high;
+        reg [1:0]             second_dct;
+        reg [8*LOW_BITS-1:0]  third_sum;
+        reg [8*HALF_BITS-1:0] third_diff;
+        reg [16*ODD_BITS-1:0] third_odd;
+
+        for (n = 0; n < 4; n = n + 1) begin : g_select
+          wire [HALF_BITS-1:0] outer_in = half_sum[(7-n)*HALF_BITS +: HALF_BITS];
+          wire [HALF_BITS-1:0] inner_in = half_sum[(3-n)*HALF_BITS +: HALF_BITS];
+
+          always @(posedge pipe_clk) begin
+            second_low[n*HALF_BITS +: HALF_BITS]  <= half_sum[n*HALF_BITS +: HALF_BITS];
+            second_high[n*HALF_BITS +: HALF_BITS] <= (first_size == 2'd3 || n >= 2) ? outer_in :
+                                                     (first_size == 2'd2 || n == 1) ? inner_in :
+                                                     (first_size == 2'd1) ? half_sum[HALF_BITS +: HALF_BITS] :
+                                                     {HALF_BITS{1'b0}};
+          end
+        end
+
+        always @(posedge pipe_clk) begin
+          second_dct <= first_dct;
+        end
+
+        // fold the sums a third time
+        for (n = 0; n < 4; n = n + 1) begin : g_pair
+          wire                       dct     = second_dct[n/2];
+          wire [HALF_BITS-1:0]       low_in  = second_low[n*HALF_BITS +: HALF_BITS];
+          wire [HALF_BITS-1:0]       high_in = second_high[n*HALF_BITS +: HALF_BITS];
+          wire signed [LOW_BITS-1:0] low  = {low_in[HALF_BITS-1], low_in};
+          wire signed [LOW_BITS-1:0] high = {high_in[HALF_BITS-1], high_in};
+
+          always @(posedge pipe_clk) begin
+            third_sum[n*LOW_BITS +: LOW_BITS]     <= dct ? low + high : low;
+            third_sum[(4+n)*LOW_BITS +: LOW_BITS] <= dct ? low - high : high;
+          end
+        end
+
+        always @(posedge pipe_clk) begin
+          third_diff <= second_diff;
+          third_odd  <= second_odd;
+        end
+
+        assign fold_even[line*EVEN_BITS +: EVEN_BITS]     = {third_diff, third_sum};
+        assign fold_odd[16*line*ODD_BITS +: 16*ODD_BITS] = third_odd;
+      end else begin : g_half_only
+        reg [8*HALF_BITS-1:0] second_sum;
+
+        always @(posedge pipe_clk) begin
+          second_sum <= half_sum;
+        end
+
+        assign fold_even[line*EVEN_BITS +: EVEN_BITS]     = {second_diff, second_sum};
+        assign fold_odd[16*line*ODD_BITS +: 16*ODD_BITS] = second_odd;
+      end
+    end
+  endgenerate
+
+  reg [FOLD_STAGES-1:0]           wait_valid;
+  reg [FOLD_STAGES*META_BITS-1:0] wait_meta;
+
+  wire [FOLD_STAGES:0] valid_chain = {wait_valid, issue};
+
+  // stop the pipeline clock on a stall, so its registers need no enables
+  wire pipe_enable = reset || (advance && (more_groups || line_valid || (|wait_valid) || stage0_valid ||
+                                           stage1_valid || stage2_valid));
 
   tq_clock_gate u_pipe_gate (
     .clk         (clk),
@@ -162,17 +240,26 @@ module tq_xform_core #(
 
   always @(posedge clk) begin
     if (reset) begin
+      wait_valid   <= {FOLD_STAGES{1'b0}};
       stage0_valid <= 1'b0;
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
       stage3_valid <= 1'b0;
     end else if (advance) begin
-      stage0_valid <= issue;
+      wait_valid   <= valid_chain[FOLD_STAGES-1:0];
+      stage0_valid <= wait_valid[FOLD_STAGES-1];
       stage1_valid <= stage0_valid;
       stage2_valid <= stage1_valid;
       stage3_valid <= stage2_valid;
     end
   end
+
+  // delay the issued groups by the fold stages
+  wire [META_BITS-1:0] issue_meta = {issue_desc, issue_pair, issue_k0, issue_first && (issue_k0 == issue_top),
+                                     issue_last && (issue_k0 == 5'd0)};
+  wire [META_BITS-1:0] ready_meta = wait_meta[(FOLD_STAGES-1)*META_BITS +: META_BITS];
+
+  wire [(FOLD_STAGES+1)*META_BITS-1:0] meta_chain = {wait_meta, issue_meta};
 
   reg [META_BITS-1:0] stage0_meta;
   reg [META_BITS-1:0] stage1_meta;
@@ -180,7 +267,8 @@ module tq_xform_core #(
   reg [META_BITS-1:0] stage3_meta;
 
   always @(posedge pipe_clk) begin
-    stage0_meta <= {issue_desc, issue_pair, issue_k0, issue_first && (issue_k0 == issue_top), issue_last && (issue_k0 == 5'd0)};
+    wait_meta   <= meta_chain[FOLD_STAGES*META_BITS-1:0];
+    stage0_meta <= ready_meta;
     stage1_meta <= stage0_meta;
     stage2_meta <= stage1_meta;
     stage3_meta <= stage2_meta;
@@ -208,7 +296,7 @@ module tq_xform_core #(
       localparam PART_BITS  = OP_BITS + 9;
       localparam [PROD_BITS-1:0] SIGN_FIX = {7'd43, {OP_BITS{1'b0}}};
 
-      // look up the coefficient digits of the issued column
+      // look up the coefficient digits of the waiting column
       wire [12*TERMS-1:0] digits;
       reg  [12*TERMS-1:0] stage0_digits;
 
@@ -217,14 +305,21 @@ module tq_xform_core #(
         .STEP   (LANES),
         .OFFSET (c)
       ) u_coef (
-        .size      (issue_desc[3:2]),
-        .transform (issue_desc[5:4]),
-        .k0        (issue_k0),
+        .size      (ready_meta[14:13]),
+        .transform (ready_meta[16:15]),
+        .k0        (ready_meta[6:2]),
         .digits    (digits)
       );
 
+      // The table negates the skip and DST weights of an operand that a fold
+      // forms by subtraction alone. The folds pass that operand without the
+      // sign, so the minus bit of each digit (mask 0x924) is flipped back.
+      wire ready_diff = (FOLDS == 1 || (FOLDS == 2 && THIRD_FOLD)) ? 1'b1 :
+                        (FOLDS == 2) ? ready_meta[3] : ready_meta[4];
+      wire ready_flip = ready_diff && (ready_meta[16:15] == 2'd1 || ready_meta[16:15] == 2'd2);
+
       always @(posedge pipe_clk) begin
-        stage0_digits <= digits;
+        stage0_digits <= digits ^ ({TERMS{12'h924}} & {12*TERMS{ready_flip}});
       end
 
       for (line = 0; line < 2; line = line + 1) begin : g_lane

@@ -132,6 +132,7 @@ module tq_xform_row #(
   reg        full_first;
   reg        full_last;
   reg [44:0] full_desc;
+  reg [7:0]  full_dct;
   wire       take;
 
   assign ap_ready = !full || take;
@@ -155,6 +156,14 @@ module tq_xform_row #(
     end
   end
 
+  // Decode the fold control with the descriptor, so the lanes' first fold
+  // sees a register. The copies share its load among the pairs.
+  always @(posedge gclk) begin
+    if (ap_fire && complete) begin
+      full_dct <= {8{(transform != 2'd1) && (transform != 2'd2)}};
+    end
+  end
+
   tq_xform_core #(
     .LANES    (LANES),
     .IN_BITS  (18),
@@ -172,6 +181,7 @@ module tq_xform_row #(
     .line_first (full_first),
     .line_last  (full_last),
     .line_desc  (full_desc),
+    .line_dct   (full_dct),
     .busy       (busy),
     .out_valid  (rs_valid),
     .out_ready  (rs_ready),

@@ -95,3 +95,21 @@ difference and no unknown output. Unused slots now rely on a zero
 coefficient, since a Booth partial product is an AND of the digit and the
 operand. Gate-level simulation, which would show whether an unknown operand
 stays masked in the netlist, has not been run.
+
+Fold path registered
+--------------------
+
+Because of that path, the transform type is now decoded when the row or
+column stage loads its descriptor, and each fold has a register stage of its
+own with one adder. The type only selects behind each adder (``low + high``
+or ``low``, ``low - high`` or ``high``), so its fanout runs beside the carry
+chain. Issued groups wait the same number of stages before the multipliers,
+so a stall holds data and control together. Luma and chroma latency grow by
+2 cycles at two lanes (867) and 4 at four (468), and the block time is
+unchanged. A Yosys count of the column stage gave 7,868 flops at two lanes
+against 6,208 before. In a rough check of the column stage alone (generic
+synthesis, RVT at SS, global placement and ``repair_design``, ideal clock),
+the worst path into the fold registers went from -1,268 ps to -917 ps, and
+no adder is left on it. The worst is now the enable of the first-fold
+registers, which fans out to every one of them. That check only compares
+the two versions. The real flow has not placed this RTL yet.
