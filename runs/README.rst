@@ -70,3 +70,13 @@ that figure.
      - \-
      - 48,928
      - ``place-a0.rst``
+   * - place-a0-3
+     - 94655f5
+     - detailed placement, gates clean
+     - -404.4
+     - -625.9
+     - -11.8
+     - \-
+     - \-
+     - 48,979
+     - ``place-a0.rst``

@@ -106,4 +106,46 @@ placement had left inside the keep-out before legalization.
 Run place-a0-3
 --------------
 
-PLACEHOLDER
+The same netlist (RTL of 3e1ed96, synthesized again with an identical
+result) on the corrected floorplan, with commit ``94655f5`` settings. Every
+placement gate passed, and the floorplan check passed all 18 items on the
+legal database::
+
+    [INFO PSM-0040] All shapes on net VDD are connected.
+    [INFO PSM-0040] All shapes on net VSS are connected.
+    Placed timing at ss: setup WNS -404.4 ps, TNS -625874.6 ps, hold WNS 12.4 ps
+    Placed timing at ff: setup WNS 141.6 ps, TNS 0.0 ps, hold WNS -11.8 ps
+    Placement gates: constraints, placement, macros and supplies clean
+    check_floorplan: 18 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - place-a0-2
+     - place-a0-3
+   * - Cells after placement
+     - 384,282
+     - 385,044
+   * - Utilization (check_floorplan)
+     - 50.4%
+     - 50.4%
+   * - SLVT share
+     - 12.5%
+     - 12.4%
+   * - Setup WNS at SS
+     - -391.6 ps
+     - -404.4 ps
+   * - Setup TNS at SS
+     - -643.4 ns
+     - -625.9 ns
+   * - Hold WNS at FF (ideal clocks)
+     - -11.9 ps
+     - -11.8 ps
+   * - Placement gates
+     - VSS unconnected
+     - clean
+
+The timing is that of run place-a0-2, since neither the RTL nor the placement
+settings changed. The layout picture in the README is of this run. The RTL
+changes that answer its worst paths (commit ``c350182``) are not placed yet.
