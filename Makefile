@@ -32,7 +32,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=$(NUM_CORES) \
   "DONT_USE_CELLS=$(DONT_USE)"
 
-.PHONY: synth floorplan place early check check-selftest test signoff-ci picture clean
+.PHONY: synth floorplan place early check check-selftest test signoff-ci picture clean reset-sim reset-sim-selftest
 
 synth:
 	@mkdir -p $(BUILD)
@@ -76,7 +76,7 @@ signoff-ci:
 # The gates, the early sign-off and the floorplan check then judge the same netlist, floorplan and constraints.
 CI_VARIANT ?= ci
 
-test: signoff-ci
+test: signoff-ci reset-sim reset-sim-selftest
 	$(MAKE) place VARIANT=$(CI_VARIANT) GPL_TIMING_DRIVEN=0
 	$(MAKE) early VARIANT=$(CI_VARIANT)
 	$(MAKE) check-selftest VARIANT=$(CI_VARIANT)
@@ -85,6 +85,35 @@ test: signoff-ci
 picture: $(PLACED)
 	SOURCE_ODB=$(PLACED) IMAGE=$(BUILD)/$(VARIANT)_placed.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -exit scripts/picture.tcl
+
+# Four-state reset check on the RTL file list of design.json
+reset-sim:
+	@mkdir -p $(BUILD)
+	iverilog -g2012 -o $(BUILD)/reset_sim -s reset_x_tb tb/reset_x_tb.v \
+	  $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') rtl/models/*.v
+	vvp -n $(BUILD)/reset_sim
+
+# Run the same bench on a copy whose res_ready has no reset, which must fail on res_ready.
+reset-sim-selftest:
+	@rm -rf $(BUILD)/reset_sim_bad && mkdir -p $(BUILD)/reset_sim_bad/rtl/models
+	cp rtl/*.v $(BUILD)/reset_sim_bad/rtl/
+	cp rtl/models/*.v $(BUILD)/reset_sim_bad/rtl/models/
+	sed -i "s/^\( *\)res_ready <= 1'b0;/\1res_ready <= res_ready;/" $(BUILD)/reset_sim_bad/rtl/tq_ingress.v
+	@if cmp -s rtl/tq_ingress.v $(BUILD)/reset_sim_bad/rtl/tq_ingress.v; then \
+	  echo "reset-sim-selftest: FAIL, the res_ready reset was not found in tq_ingress.v"; exit 1; \
+	fi
+	diff rtl/tq_ingress.v $(BUILD)/reset_sim_bad/rtl/tq_ingress.v || true
+	iverilog -g2012 -o $(BUILD)/reset_sim_bad/reset_sim -s reset_x_tb tb/reset_x_tb.v \
+	  $$(python3 -c 'import json; print(" ".join("$(BUILD)/reset_sim_bad/" + f for f in json.load(open("design.json"))["files"]))') \
+	  $(BUILD)/reset_sim_bad/rtl/models/*.v
+	@status=0; \
+	vvp -n $(BUILD)/reset_sim_bad/reset_sim > $(BUILD)/reset_sim_bad/sim.log 2>&1 || status=$$?; \
+	cat $(BUILD)/reset_sim_bad/sim.log; \
+	if [ $$status -ne 0 ] && grep -q "^RESET-X FAIL res_ready " $(BUILD)/reset_sim_bad/sim.log; then \
+	  echo "reset-sim-selftest: PASS, the bench rejected the missing res_ready reset"; \
+	else \
+	  echo "reset-sim-selftest: FAIL, the bench did not reject the missing res_ready reset"; exit 1; \
+	fi
 
 # Any step of the stock flow, for example make flow-do-2_4_floorplan_pdn
 flow-%:
