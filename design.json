@@ -11,6 +11,7 @@
     "rtl/tq_ingress.v",
     "rtl/tq_ccp.v",
     "rtl/tq_xform_coef.v",
+    "rtl/tq_xform_tree.v",
     "rtl/tq_xform_core.v",
     "rtl/tq_xform_row.v",
     "rtl/tq_transpose.v",

@@ -8,7 +8,7 @@ module tq_ccp #(
   input  wire               scan_en,
 
   input  wire               in_valid,
-  output wire               in_ready,
+  output reg                in_ready,
   input  wire [67:0]        in_data,
   input  wire               in_first,
   input  wire               in_last,
@@ -49,12 +49,15 @@ module tq_ccp #(
   reg  [3:0] read_pending;
   reg  [1:0] sad_stage2;
   reg        a_valid;
+  reg        h_valid;
   reg        b_valid;
   reg        c_last;
   reg        g_valid;
   reg        p1_valid;
   reg        p2_valid;
   reg  [2:0] out_count;
+  reg        stage_valid;
+  reg        s_valid;
 
   wire rec_pin_valid = rec_pin_raw & rec_pin_ready;
 
@@ -62,10 +65,10 @@ module tq_ccp #(
   wire rec_clk;
   wire data_clk;
 
-  wire busy = in_valid | rec_pin_valid | (rec_count != 3'd0) | (hold_count != 4'd0)
+  wire busy = in_valid | stage_valid | rec_pin_valid | (rec_count != 3'd0) | (hold_count != 4'd0)
             | (score_count != 4'd0) | (return_count != 3'd0) | (record_count != 4'd0)
-            | (read_pending != 4'd0) | (sad_stage2 != 2'd0) | a_valid | b_valid | c_last
-            | g_valid | p1_valid | p2_valid | (out_count != 3'd0);
+            | (read_pending != 4'd0) | (sad_stage2 != 2'd0) | s_valid | a_valid | h_valid | b_valid
+            | c_last | g_valid | p1_valid | p2_valid | (out_count != 3'd0);
 
   tq_clock_gate u_gate_rec (
     .clk        (clk),
@@ -271,7 +274,100 @@ module tq_ccp #(
     end
   end
 
-  // Input beat classification
+  // Input stage
+  reg         spare_valid;
+  reg  [67:0] stage_data;
+  reg         stage_first;
+  reg         stage_last;
+  reg  [44:0] stage_desc;
+  reg         stage_ccp;
+  reg  [5:0]  stage_unit;
+  reg  [67:0] spare_data;
+  reg         spare_first;
+  reg         spare_last;
+  reg  [44:0] spare_desc;
+  reg         spare_ccp;
+  reg  [5:0]  spare_unit;
+  wire        accept;
+
+  wire take = in_valid & in_ready;
+  wire stage_free = ~stage_valid | accept;
+  wire spare_next = stage_free ? (spare_valid & take) : (spare_valid | take);
+
+  // Look up the luma blocks of the next Cb and Cr blocks
+  wire [5:0] cb_lead = luma_count - cb_count;
+  wire [5:0] cr_lead = luma_count - cr_count;
+  reg        cb_known;
+  reg        cr_known;
+  reg  [1:0] cb_size;
+  reg  [1:0] cr_size;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      cb_known <= 1'b0;
+      cr_known <= 1'b0;
+      cb_size <= 2'd0;
+      cr_size <= 2'd0;
+    end else begin
+      cb_known <= ~cb_lead[5] & (cb_lead != 6'd0);
+      cr_known <= ~cr_lead[5] & (cr_lead != 6'd0);
+      cb_size <= luma_size[cb_count[3:0]];
+      cr_size <= luma_size[cr_count[3:0]];
+    end
+  end
+
+  // Decode the CCP choice of a first beat as it is taken.
+  // The counts and luma sizes change only when a first beat is accepted, and the lookup above lags them by
+  // a cycle. Every block has at least four beats and the stage holds two, so the previous first beat was
+  // accepted at least two cycles before the next one is taken.
+  wire [1:0] take_component = in_desc[1:0];
+  wire       take_cb = (take_component == 2'd1);
+  wire [5:0] take_unit = take_cb ? cb_count : cr_count;
+  wire       take_known = take_cb ? cb_known : cr_known;
+  wire [1:0] take_size = take_cb ? cb_size : cr_size;
+  wire       take_ccp = in_desc[8] & (take_component != 2'd0) & take_known & (take_size == in_desc[3:2]);
+
+  always @(posedge data_clk) begin
+    if (take) begin
+      spare_data <= in_data;
+      spare_first <= in_first;
+      spare_last <= in_last;
+      spare_desc <= in_desc;
+      spare_ccp <= take_ccp;
+      spare_unit <= take_unit;
+    end
+    if (stage_free & spare_valid) begin
+      stage_data <= spare_data;
+      stage_first <= spare_first;
+      stage_last <= spare_last;
+      stage_desc <= spare_desc;
+      stage_ccp <= spare_ccp;
+      stage_unit <= spare_unit;
+    end else if (stage_free & take) begin
+      stage_data <= in_data;
+      stage_first <= in_first;
+      stage_last <= in_last;
+      stage_desc <= in_desc;
+      stage_ccp <= take_ccp;
+      stage_unit <= take_unit;
+    end
+  end
+
+  // Drive ready from a flop, so a beat taken while it is high always has room
+  always @(posedge clk) begin
+    if (reset) begin
+      stage_valid <= 1'b0;
+      spare_valid <= 1'b0;
+      in_ready <= 1'b0;
+    end else begin
+      if (stage_free)
+        stage_valid <= spare_valid | take;
+      spare_valid <= spare_next;
+      in_ready <= ~spare_next;
+    end
+  end
+
+  // Beat classification
   reg        block_ccp;
   reg [5:0]  block_unit;
   reg [7:0]  block_beat;
@@ -281,21 +377,16 @@ module tq_ccp #(
   reg [3:0]  request_count;
   reg [2:0]  sad_words;
 
-  wire [1:0] in_component = in_desc[1:0];
-  wire [1:0] in_size = in_desc[3:2];
-  wire       in_luma = (in_component == 2'd0);
-  wire       in_cb = (in_component == 2'd1);
-  wire       in_cr = (in_component == 2'd2);
-  wire [5:0] first_unit = in_cb ? cb_count : cr_count;
-  wire [5:0] unit_lead = luma_count - first_unit;
-  wire       unit_known = ~unit_lead[5] & (unit_lead != 6'd0);
-  wire       size_match = unit_known & (luma_size[first_unit[3:0]] == in_size);
-  wire       first_ccp = in_desc[8] & ~in_luma & size_match;
+  wire [1:0] beat_component = stage_desc[1:0];
+  wire [1:0] beat_size = stage_desc[3:2];
+  wire       beat_luma = (beat_component == 2'd0);
+  wire       beat_cb = (beat_component == 2'd1);
+  wire       beat_cr = (beat_component == 2'd2);
 
-  wire       beat_ccp = in_first ? first_ccp : block_ccp;
-  wire [5:0] beat_unit = in_first ? first_unit : block_unit;
-  wire [7:0] beat_index = in_first ? 8'd0 : block_beat;
-  wire [2:0] beat_record = in_first ? record_tail : block_record;
+  wire       beat_ccp = stage_first ? stage_ccp : block_ccp;
+  wire [5:0] beat_unit = stage_first ? stage_unit : block_unit;
+  wire [7:0] beat_index = stage_first ? 8'd0 : block_beat;
+  wire [2:0] beat_record = stage_first ? record_tail : block_record;
   wire       beat_odd = beat_index[0];
 
   // rY of the beat's word is written
@@ -314,11 +405,10 @@ module tq_ccp #(
   wire record_room = (record_count < RECORD_DEPTH);
 
   wire ccp_ok = ~beat_ccp | (ry_present & score_room & (beat_odd | sad_room));
-  wire first_ok = ~in_first | (record_room & (~in_luma | size_room));
+  wire first_ok = ~stage_first | (record_room & (~beat_luma | size_room));
+  wire beat_ok = (~beat_odd | hold_room) & ccp_ok & first_ok;
 
-  assign in_ready = (~beat_odd | hold_room) & ccp_ok & first_ok;
-
-  wire accept = in_valid & in_ready;
+  assign accept = stage_valid & beat_ok;
   wire score_push = accept & beat_ccp;
   wire request_push = score_push & ~beat_odd;
 
@@ -333,15 +423,15 @@ module tq_ccp #(
       cr_count <= 6'd0;
     end else if (accept) begin
       block_beat <= beat_index + 8'd1;
-      if (in_first) begin
-        block_ccp <= first_ccp;
-        block_unit <= first_unit;
+      if (stage_first) begin
+        block_ccp <= stage_ccp;
+        block_unit <= stage_unit;
         block_record <= record_tail;
-        if (in_luma)
+        if (beat_luma)
           luma_count <= luma_count + 6'd1;
-        if (in_cb)
+        if (beat_cb)
           cb_count <= cb_count + 6'd1;
-        if (in_cr)
+        if (beat_cr)
           cr_count <= cr_count + 6'd1;
       end
     end
@@ -353,8 +443,8 @@ module tq_ccp #(
     if (reset) begin
       for (slot = 0; slot < SIZE_DEPTH; slot = slot + 1)
         luma_size[slot] <= 2'd0;
-    end else if (accept & in_first & in_luma) begin
-      luma_size[luma_count[3:0]] <= in_size;
+    end else if (accept & stage_first & beat_luma) begin
+      luma_size[luma_count[3:0]] <= beat_size;
     end
   end
 
@@ -366,11 +456,12 @@ module tq_ccp #(
   wire         hold_push = accept & beat_odd;
   wire         fifo_write_go;
 
+  // Fill the free slots ahead of the handshake, which only moves the pointers.
   always @(posedge data_clk) begin
-    if (accept & ~beat_odd)
-      input_low <= in_data;
-    if (hold_push)
-      hold_entry[hold_write] <= {in_data, input_low};
+    if (~beat_odd)
+      input_low <= stage_data;
+    if (hold_room)
+      hold_entry[hold_write] <= {stage_data, input_low};
   end
 
   always @(posedge clk) begin
@@ -400,12 +491,12 @@ module tq_ccp #(
   wire       record_pop;
 
   always @(posedge data_clk) begin
-    if (accept & in_first) begin
-      record_desc[record_tail] <= {in_desc[44:9], first_ccp, in_desc[7:0]};
-      record_words[record_tail] <= block_words(in_size);
+    if (stage_first & record_room) begin
+      record_desc[record_tail] <= {stage_desc[44:9], stage_ccp, stage_desc[7:0]};
+      record_words[record_tail] <= block_words(beat_size);
     end
-    if (accept & in_last)
-      record_desc[beat_record][9] <= in_desc[9];
+    if (accept & stage_last)
+      record_desc[beat_record][9] <= stage_desc[9];
   end
 
   always @(posedge clk) begin
@@ -420,12 +511,12 @@ module tq_ccp #(
       for (slot = 0; slot < RECORD_DEPTH; slot = slot + 1)
         record_code[slot] <= 3'd0;
     end else begin
-      record_count <= record_count + {3'd0, accept & in_first} - {3'd0, record_pop};
-      if (accept & in_first) begin
+      record_count <= record_count + {3'd0, accept & stage_first} - {3'd0, record_pop};
+      if (accept & stage_first) begin
         record_tail <= record_tail + 3'd1;
-        record_ccp[record_tail] <= first_ccp;
-        record_cr[record_tail] <= in_cr;
-        record_weighed[record_tail] <= ~first_ccp;
+        record_ccp[record_tail] <= stage_ccp;
+        record_cr[record_tail] <= beat_cr;
+        record_weighed[record_tail] <= ~stage_ccp;
         record_code[record_tail] <= 3'd0;
         record_sign[record_tail] <= 1'b0;
       end
@@ -472,8 +563,8 @@ module tq_ccp #(
   wire        score_pop;
 
   always @(posedge data_clk) begin
-    if (score_push)
-      score_entry[score_write] <= {beat_record, in_last, beat_index == 8'd0, beat_odd, in_data};
+    if (score_room)
+      score_entry[score_write] <= {beat_record, stage_last, beat_index == 8'd0, beat_odd, stage_data};
   end
 
   always @(posedge clk) begin
@@ -529,6 +620,23 @@ module tq_ccp #(
   assign score_pop = score_fire;
   assign return_pop = score_fire & score_head[68];
 
+  // Register the operands off the FIFO heads
+  reg  [67:0] s_chroma;
+  reg  [67:0] s_luma;
+  reg         s_first;
+  reg         s_last;
+  reg  [2:0]  s_record;
+
+  always @(posedge data_clk) begin
+    if (score_fire) begin
+      s_chroma <= score_chroma;
+      s_luma <= score_luma;
+      s_first <= score_head[69];
+      s_last <= score_head[70];
+      s_record <= score_head[73:71];
+    end
+  end
+
   reg  [18:0] difference [0:35];
   reg  [18:0] a_difference [0:35];
   reg         a_first;
@@ -545,8 +653,8 @@ module tq_ccp #(
 
   always @(*) begin
     for (lane = 0; lane < 4; lane = lane + 1) begin
-      chroma_sample = score_chroma[17*lane +: 17];
-      luma_sample = score_luma[17*lane +: 17];
+      chroma_sample = s_chroma[17*lane +: 17];
+      luma_sample = s_luma[17*lane +: 17];
       for (weight = 0; weight < 9; weight = weight + 1) begin
         shift = 3 - (weight - 1) / 2;
         luma_shifted = luma_sample >>> shift;
@@ -565,41 +673,62 @@ module tq_ccp #(
   end
 
   always @(posedge data_clk) begin
-    if (score_fire) begin
+    if (s_valid) begin
       for (lane = 0; lane < 36; lane = lane + 1)
         a_difference[lane] <= difference[lane];
-      a_first <= score_head[69];
-      a_last <= score_head[70];
-      a_record <= score_head[73:71];
+      a_first <= s_first;
+      a_last <= s_last;
+      a_record <= s_record;
     end
   end
 
-  // Score stage B, sum of absolute differences of the beat
-  reg [20:0] beat_sum [0:8];
-  reg [20:0] b_sum [0:8];
-  reg        b_first;
-  reg        b_last;
-  reg [2:0]  b_record;
-  reg [18:0] magnitude;
+  // Score stage H, sums of absolute differences of lanes 0 and 1 and of lanes 2 and 3
+  reg [18:0] half_sum [0:17];
+  reg [18:0] h_sum [0:17];
+  reg        h_first;
+  reg        h_last;
+  reg [2:0]  h_record;
+  reg [18:0] low_difference;
+  reg [18:0] high_difference;
+  integer    half;
 
+  // Add a negative difference as its ones' complement and carry in the missing one, so no negation
+  // precedes the adder.
   always @(*) begin
     for (weight = 0; weight < 9; weight = weight + 1) begin
-      beat_sum[weight] = 21'd0;
-      for (lane = 0; lane < 4; lane = lane + 1) begin
-        magnitude = a_difference[9*lane + weight][18] ? -a_difference[9*lane + weight]
-                                                      : a_difference[9*lane + weight];
-        beat_sum[weight] = beat_sum[weight] + {2'd0, magnitude};
+      for (half = 0; half < 2; half = half + 1) begin
+        low_difference = a_difference[18*half + weight];
+        high_difference = a_difference[18*half + 9 + weight];
+        half_sum[2*weight + half] = {1'b0, low_difference[17:0] ^ {18{low_difference[18]}}}
+                                  + {1'b0, high_difference[17:0] ^ {18{high_difference[18]}}}
+                                  + {18'd0, low_difference[18]} + {18'd0, high_difference[18]};
       end
     end
   end
 
   always @(posedge data_clk) begin
     if (a_valid) begin
+      for (slot = 0; slot < 18; slot = slot + 1)
+        h_sum[slot] <= half_sum[slot];
+      h_first <= a_first;
+      h_last <= a_last;
+      h_record <= a_record;
+    end
+  end
+
+  // Score stage B, sum of absolute differences of the beat
+  reg [20:0] b_sum [0:8];
+  reg        b_first;
+  reg        b_last;
+  reg [2:0]  b_record;
+
+  always @(posedge data_clk) begin
+    if (h_valid) begin
       for (weight = 0; weight < 9; weight = weight + 1)
-        b_sum[weight] <= beat_sum[weight];
-      b_first <= a_first;
-      b_last <= a_last;
-      b_record <= a_record;
+        b_sum[weight] <= {2'd0, h_sum[2*weight]} + {2'd0, h_sum[2*weight + 1]};
+      b_first <= h_first;
+      b_last <= h_last;
+      b_record <= h_record;
     end
   end
 
@@ -658,13 +787,17 @@ module tq_ccp #(
 
   always @(posedge clk) begin
     if (reset) begin
+      s_valid <= 1'b0;
       a_valid <= 1'b0;
+      h_valid <= 1'b0;
       b_valid <= 1'b0;
       c_last <= 1'b0;
       g_valid <= 1'b0;
     end else begin
-      a_valid <= score_fire;
-      b_valid <= a_valid;
+      s_valid <= score_fire;
+      a_valid <= s_valid;
+      h_valid <= a_valid;
+      b_valid <= h_valid;
       c_last <= b_valid & b_last;
       g_valid <= c_last;
     end

@@ -26,7 +26,7 @@ module tq_ingress #(
   input  wire [27:0] qp_flat,
   input  wire [63:0] lambda_flat,
 
-  output wire        tok_valid,
+  output reg         tok_valid,
   input  wire        tok_ready,
   output wire [63:0] tok_data
 );
@@ -181,8 +181,11 @@ module tq_ingress #(
                              ccp_bit & (component != 2'd0), scan, transform, size, component};
 
   // Decoder step
+  // At two lanes the beat taken by the CCP is retired in the gap cycle after it, so the decoder never waits on
+  // in_ready within the cycle.
   reg gap;
-  wire out_free = ~out_valid | (in_ready & ~gap);
+  wire retire = (LANES == 2) ? gap : in_ready;
+  wire out_free = ~out_valid | retire;
   wire token_room = (token_count != TOKEN_DEPTH);
   wire hold = qw_en;
   wire padding = block_active & head_valid & head_first;
@@ -223,7 +226,7 @@ module tq_ingress #(
       end
       if (emit)
         out_valid <= 1'b1;
-      else if (in_ready & ~gap)
+      else if (retire)
         out_valid <= 1'b0;
       gap <= (LANES == 2) & out_valid & in_ready & ~gap;
       qw_en <= write_quantizer;
@@ -252,8 +255,9 @@ module tq_ingress #(
   reg  [55:0] token_entry [0:TOKEN_DEPTH-1];
   reg  [3:0]  token_write;
   reg  [3:0]  token_read;
+  reg  [55:0] token_head;
   wire        token_push = write_table | read_any;
-  wire        token_pop = tok_valid & tok_ready;
+  wire        token_pop = (token_count != 5'd0) & (~tok_valid | tok_ready);
 
   wire [1:0]  token_kind = write_table ? 2'd0 : (table_register ? 2'd2 : 2'd1);
   wire [31:0] token_value = write_table ? {22'd0, head_data[9:0]}
@@ -269,16 +273,26 @@ module tq_ingress #(
       token_count <= 5'd0;
       token_write <= 4'd0;
       token_read <= 4'd0;
+      tok_valid <= 1'b0;
     end else begin
       token_count <= token_count + {4'd0, token_push} - {4'd0, token_pop};
       if (token_push)
         token_write <= token_write + 4'd1;
       if (token_pop)
         token_read <= token_read + 4'd1;
+      if (token_pop)
+        tok_valid <= 1'b1;
+      else if (tok_ready)
+        tok_valid <= 1'b0;
     end
   end
 
-  assign tok_valid = (token_count != 5'd0);
-  assign tok_data = {8'd0, token_entry[token_read]};
+  // Register the token toward the trellis
+  always @(posedge clk) begin
+    if (token_pop)
+      token_head <= token_entry[token_read];
+  end
+
+  assign tok_data = {8'd0, token_head};
 
 endmodule

@@ -124,9 +124,31 @@ module tq_rdoq #(
   localparam Q = 16;
   localparam R = 17;
 
+  // input skid
+  // The tiles see only the registered spare state as ready, so the token and credit checks end in this unit.
+  reg                 spare_valid;
+  reg  [LANES*32-1:0] spare_coef;
+  reg  [LANES*5-1:0]  spare_x;
+  reg  [LANES*5-1:0]  spare_y;
+  reg  [9:0]          spare_pos;
+  reg                 spare_first;
+  reg                 spare_last;
+  reg  [44:0]         spare_desc;
+
+  wire                beat_valid = spare_valid || tr_valid;
+  wire [LANES*32-1:0] beat_coef = spare_valid ? spare_coef : tr_coef;
+  wire [LANES*5-1:0]  beat_x = spare_valid ? spare_x : tr_x;
+  wire [LANES*5-1:0]  beat_y = spare_valid ? spare_y : tr_y;
+  wire [9:0]          beat_pos = spare_valid ? spare_pos : tr_pos;
+  wire                beat_first = spare_valid ? spare_first : tr_first;
+  wire                beat_last = spare_valid ? spare_last : tr_last;
+  wire [44:0]         beat_desc = spare_valid ? spare_desc : tr_desc;
+
+  assign tr_ready = !spare_valid;
+
   // unit clock gate
   wire gclk;
-  wire unit_enable = reset || tr_valid || (valid != {STAGES{1'b0}});
+  wire unit_enable = reset || beat_valid || (valid != {STAGES{1'b0}});
   tq_clock_gate u_gate (
     .clk(clk),
     .enable(unit_enable),
@@ -145,6 +167,7 @@ module tq_rdoq #(
   reg  [7:0]  blocks_started;
   reg         in_block;
   reg  [5:0]  credits;
+  reg         token_room;
 
   wire [55:0] inject_entry = token_entry[token_inject];
   wire        token_waiting = (token_waiting_count != 5'd0);
@@ -153,18 +176,21 @@ module tq_rdoq #(
   wire        token_due = token_waiting && (inject_seq == blocks_started) && !in_block;
   wire        credit_ok = (credits != 6'd0);
   wire        inject = token_due && (!inject_read || (credit_ok && read_flight != 4'd8));
-  wire        tr_fire = tr_valid && tr_ready;
+  wire        beat_ready;
+  wire        beat_fire = beat_valid && beat_ready;
+  wire        token_take = tok_valid && tok_ready;
 
   // hold a block start while a token in front of it is queued or offered
   // Tokens are injected as markers and act at the lookup stage, between the same two blocks as at ingress.
   wire        token_offered = tok_valid && (tok_data[55:48] == blocks_started);
-  assign tok_ready = (token_count != 5'd16);
-  assign tr_ready = credit_ok && !token_due && !(token_offered && !in_block);
+  assign tok_ready = token_room;
+  assign beat_ready = credit_ok && !token_due && !(token_offered && !in_block);
 
   // count tokens and credits
   wire token_applied = valid[G] && token[G];
   wire token_leaves = valid[R] && token[R];
   wire read_leaves = token_leaves && reading[R];
+  wire [4:0] token_count_next = token_count + {4'b0000, token_take} - {4'b0000, token_applied};
   always @(posedge clk) begin
     if (reset) begin
       token_write <= 4'd0;
@@ -176,24 +202,42 @@ module tq_rdoq #(
       blocks_started <= 8'd0;
       in_block <= 1'b0;
       credits <= CREDITS;
+      token_room <= 1'b1;
+      spare_valid <= 1'b0;
     end else begin
-      if (tok_valid && tok_ready) token_write <= token_write + 4'd1;
+      if (token_take) token_write <= token_write + 4'd1;
       if (inject) token_inject <= token_inject + 4'd1;
       if (token_applied) token_apply <= token_apply + 4'd1;
-      token_count <= token_count + {4'b0000, tok_valid && tok_ready} - {4'b0000, token_applied};
-      token_waiting_count <= token_waiting_count + {4'b0000, tok_valid && tok_ready} - {4'b0000, inject};
+      token_count <= token_count_next;
+      token_room <= (token_count_next != 5'd16);
+      token_waiting_count <= token_waiting_count + {4'b0000, token_take} - {4'b0000, inject};
       read_flight <= read_flight + {3'b000, inject && inject_read} - {3'b000, read_leaves};
-      if (tr_fire && tr_first) begin
+      if (beat_fire && beat_first) begin
         blocks_started <= blocks_started + 8'd1;
         in_block <= 1'b1;
       end
-      if (tr_fire && tr_last) in_block <= 1'b0;
-      credits <= credits - {5'd0, tr_fire || (inject && inject_read)} + {5'd0, lv_credit};
+      if (beat_fire && beat_last) in_block <= 1'b0;
+      credits <= credits - {5'd0, beat_fire || (inject && inject_read)} + {5'd0, lv_credit};
+      if (beat_ready) spare_valid <= 1'b0;
+      else if (tr_valid) spare_valid <= 1'b1;
     end
   end
 
   always @(posedge clk) begin
-    if (tok_valid && tok_ready) token_entry[token_write] <= tok_data[55:0];
+    if (token_take) token_entry[token_write] <= tok_data[55:0];
+  end
+
+  // hold a transfer that arrives while the trellis is stalled
+  always @(posedge gclk) begin
+    if (!spare_valid) begin
+      spare_coef <= tr_coef;
+      spare_x <= tr_x;
+      spare_y <= tr_y;
+      spare_pos <= tr_pos;
+      spare_first <= tr_first;
+      spare_last <= tr_last;
+      spare_desc <= tr_desc;
+    end
   end
 
   // advance the markers
@@ -203,7 +247,7 @@ module tq_rdoq #(
       token <= {STAGES{1'b0}};
       reading <= {STAGES{1'b0}};
     end else begin
-      valid <= {valid[STAGES-2:0], tr_fire || inject};
+      valid <= {valid[STAGES-2:0], beat_fire || inject};
       token <= {token[STAGES-2:0], inject};
       reading <= {reading[STAGES-2:0], inject && inject_read};
     end
@@ -212,13 +256,13 @@ module tq_rdoq #(
   // carry transfer attributes
   integer s;
   always @(posedge gclk) begin
-    first[A] <= tr_first;
-    last[A] <= tr_last;
-    pos[A] <= tr_pos;
-    cidx[A] <= tr_desc[1:0];
-    size[A] <= tr_desc[3:2];
-    lambda[A] <= tr_desc[32:17];
-    tail[A] <= {tr_desc[9], tr_desc[36:33]};
+    first[A] <= beat_first;
+    last[A] <= beat_last;
+    pos[A] <= beat_pos;
+    cidx[A] <= beat_desc[1:0];
+    size[A] <= beat_desc[3:2];
+    lambda[A] <= beat_desc[32:17];
+    tail[A] <= {beat_desc[9], beat_desc[36:33]};
     for (s = 1; s < STAGES; s = s + 1) begin
       first[s] <= first[s-1];
       last[s] <= last[s-1];
@@ -236,10 +280,10 @@ module tq_rdoq #(
   reg  [LANES*5-1:0]  a_y;
   reg  [6:0]          a_qp;
   always @(posedge gclk) begin
-    a_coef <= tr_coef;
-    a_x <= tr_x;
-    a_y <= tr_y;
-    a_qp <= tr_desc[16:10];
+    a_coef <= beat_coef;
+    a_x <= beat_x;
+    a_y <= beat_y;
+    a_qp <= beat_desc[16:10];
   end
 
   // find scale and shift
@@ -327,6 +371,7 @@ module tq_rdoq #(
   reg  [LANES*22-1:0] h_rest_below;
   reg  [LANES-1:0]    h_has_level;
   reg  [LANES-1:0]    h_has_below;
+  reg  [LANES*3-1:0]  h_above;
 
   // stage I, rate parts
   reg  [LANES*22-1:0] i_level;
@@ -394,6 +439,7 @@ module tq_rdoq #(
 
   // stage N, choice
   reg  [LANES*24-1:0] n_chosen;
+  reg  [LANES-1:0]    n_sign;
   reg  [LANES-1:0]    n_nonzero;
   reg  [LANES*25-1:0] n_cost;
   reg  [LANES*24-1:0] n_dist_zero;
@@ -435,6 +481,15 @@ module tq_rdoq #(
   reg         state_group_nonzero;
   reg         state_set_bit;
 
+  // register kind and address of the token next in line
+  // The copy is refreshed every cycle, which is safe because a token is written at least eight cycles before it
+  // reaches the lookup stage.
+  reg  [15:0] applied_head;
+  wire [3:0]  apply_next = token_apply + {3'b000, token_applied};
+  always @(posedge clk) begin
+    applied_head <= token_entry[apply_next][15:0];
+  end
+
   // response queue
   wire        response_push = token_applied && reading[G];
   wire        response_pop = read_leaves;
@@ -442,7 +497,7 @@ module tq_rdoq #(
   wire        response_empty;
   wire        response_full;
   wire [55:0] applied_entry = token_entry[token_apply];
-  wire [31:0] response_value = (applied_entry[1:0] == 2'd2) ? {22'd0, trd_data} : applied_entry[47:16];
+  wire [31:0] response_value = (applied_head[1:0] == 2'd2) ? {22'd0, trd_data} : applied_entry[47:16];
   tq_fifo #(
     .WIDTH(48),
     .DEPTH(8),
@@ -451,7 +506,7 @@ module tq_rdoq #(
     .clk(clk),
     .reset(reset),
     .push(response_push),
-    .push_data({2'b00, applied_entry[15:2], response_value}),
+    .push_data({2'b00, applied_head[15:2], response_value}),
     .pop(response_pop),
     .head(response_head),
     .empty(response_empty),
@@ -459,10 +514,10 @@ module tq_rdoq #(
   );
 
   // apply table writes and reads at the lookup stage
-  assign tw_en = token_applied && (applied_entry[1:0] == 2'd0);
-  assign tw_addr = applied_entry[15:2];
+  assign tw_en = token_applied && (applied_head[1:0] == 2'd0);
+  assign tw_addr = applied_head[15:2];
   assign tw_data = applied_entry[25:16];
-  assign trd_addr = applied_entry[15:2];
+  assign trd_addr = applied_head[15:2];
 
   // rate table entries
   wire [9:0] sig_entry  [0:23];
@@ -564,11 +619,19 @@ module tq_rdoq #(
       wire [26:0] fine_e = e_fine[27*i +: 27];
       wire [27:0] rounding = {1'b0, fine_e} + 28'd8;
       wire [23:0] rounded = rounding[27:4];
-      wire [21:0] level = (rounded > 24'd4194303) ? 22'd4194303 : rounded[21:0];
-      wire signed [27:0] error_level = $signed({1'b0, fine_e}) - $signed({2'b00, level, 4'd0});
-      wire signed [27:0] error_below = error_level + 28'sd16;
-      wire [11:0] clamp_level = (error_level > 28'sd4095) ? 12'd4095 : (error_level < -28'sd4095) ? 12'd4095 : (error_level < 0) ? 12'd0 - error_level[11:0] : error_level[11:0];
-      wire [11:0] clamp_below = (error_below > 28'sd4095) ? 12'd4095 : (error_below < -28'sd4095) ? 12'd4095 : (error_below < 0) ? 12'd0 - error_below[11:0] : error_below[11:0];
+      wire        saturated = (fine_e >= 27'd67108856);
+      wire [21:0] level = saturated ? 22'd4194303 : rounded[21:0];
+
+      // take the errors from the low four bits unless the level saturates
+      // Below saturation the level error is the low nibble read as a signed value, which keeps the wide subtract
+      // and its clamps off the path. At saturation the errors are at least 8 and only the upper clamp applies.
+      wire [3:0]  nibble = fine_e[3:0];
+      wire [4:0]  nibble_level = nibble[3] ? (5'd16 - {1'b0, nibble}) : {1'b0, nibble};
+      wire [4:0]  nibble_below = nibble[3] ? {1'b0, nibble} : ({1'b0, nibble} + 5'd16);
+      wire [11:0] saturated_level = (fine_e > 27'd67112943) ? 12'd4095 : (fine_e[11:0] + 12'd16);
+      wire [11:0] saturated_below = (fine_e > 27'd67112927) ? 12'd4095 : (fine_e[11:0] + 12'd32);
+      wire [11:0] clamp_level = saturated ? saturated_level : {7'd0, nibble_level};
+      wire [11:0] clamp_below = saturated ? saturated_below : {7'd0, nibble_below};
       wire [11:0] clamp_zero = (fine_e > 27'd4095) ? 12'd4095 : fine_e[11:0];
       always @(posedge gclk) begin
         f_level[22*i +: 22] <= level;
@@ -653,18 +716,22 @@ module tq_rdoq #(
         h_rest_below[22*i +: 22] <= rest_below >> rice_g;
         h_has_level[i] <= (level_g >= {20'd0, base});
         h_has_below[i] <= (level_g >= {20'd0, base} + 22'd1);
+        h_above[3*i +: 3] <= {level_g > 22'd3, level_g > 22'd2, level_g > 22'd1};
       end
 
       // add rate parts of both nonzero candidates
       wire [21:0] level_h = h_level[22*i +: 22];
       wire        gt1_h = h_gt1_coded[i];
       wire        gt2_h = h_gt2_coded[i];
+      wire        above_one_h = h_above[3*i];
+      wire        above_two_h = h_above[3*i + 1];
+      wire        above_three_h = h_above[3*i + 2];
       wire [11:0] fixed_level = {2'b00, h_sig1[10*i +: 10]} + 12'd32
-                              + (gt1_h ? {2'b00, (level_h > 22'd1) ? h_gt1_more[10*i +: 10] : h_gt1_one[10*i +: 10]} : 12'd0)
-                              + ((gt2_h && level_h > 22'd1) ? {2'b00, (level_h > 22'd2) ? h_gt2_more[10*i +: 10] : h_gt2_two[10*i +: 10]} : 12'd0);
+                              + (gt1_h ? {2'b00, above_one_h ? h_gt1_more[10*i +: 10] : h_gt1_one[10*i +: 10]} : 12'd0)
+                              + ((gt2_h && above_one_h) ? {2'b00, above_two_h ? h_gt2_more[10*i +: 10] : h_gt2_two[10*i +: 10]} : 12'd0);
       wire [11:0] fixed_below = {2'b00, h_sig1[10*i +: 10]} + 12'd32
-                              + (gt1_h ? {2'b00, (level_h > 22'd2) ? h_gt1_more[10*i +: 10] : h_gt1_one[10*i +: 10]} : 12'd0)
-                              + ((gt2_h && level_h > 22'd2) ? {2'b00, (level_h > 22'd3) ? h_gt2_more[10*i +: 10] : h_gt2_two[10*i +: 10]} : 12'd0);
+                              + (gt1_h ? {2'b00, above_two_h ? h_gt1_more[10*i +: 10] : h_gt1_one[10*i +: 10]} : 12'd0)
+                              + ((gt2_h && above_two_h) ? {2'b00, above_three_h ? h_gt2_more[10*i +: 10] : h_gt2_two[10*i +: 10]} : 12'd0);
       wire [2:0]  rice_h = h_rice[3*i +: 3];
 
       always @(posedge gclk) begin
@@ -783,7 +850,8 @@ module tq_rdoq #(
       end
       wire [23:0] magnitude_m = {2'b00, choice};
       always @(posedge gclk) begin
-        n_chosen[24*i +: 24] <= m_sign[i] ? 24'd0 - magnitude_m : magnitude_m;
+        n_chosen[24*i +: 24] <= magnitude_m;
+        n_sign[i] <= m_sign[i];
         n_nonzero[i] <= (choice != 22'd0);
         n_cost[25*i +: 25] <= choice_cost;
         n_dist_zero[24*i +: 24] <= m_dist_zero[24*i +: 24];
@@ -792,7 +860,7 @@ module tq_rdoq #(
 
       // form the settle delta D(0) - J(chosen)
       always @(posedge gclk) begin
-        o_chosen[24*i +: 24] <= n_chosen[24*i +: 24];
+        o_chosen[24*i +: 24] <= n_sign[i] ? 24'd0 - n_chosen[24*i +: 24] : n_chosen[24*i +: 24];
         o_nonzero[i] <= n_nonzero[i];
         o_delta[27*i +: 27] <= {3'd0, n_dist_zero[24*i +: 24]} - {2'd0, n_cost[25*i +: 25]};
         o_last_cost[22*i +: 22] <= n_last_cost[22*i +: 22];

@@ -34,7 +34,6 @@ module tq_xform_core #(
   localparam ODD_BITS    = IN_BITS + 1;
   localparam HALF_BITS   = IN_BITS + 2;
   localparam LOW_BITS    = IN_BITS + 2 + THIRD_FOLD;
-  localparam EVEN_BITS   = 8 * LOW_BITS + 8 * HALF_BITS;
   localparam SUM_BITS    = IN_BITS + 12;
   localparam META_BITS   = 45 + 4 + 5 + 2;
   localparam [4:0] STEP = LANES[4:0];
@@ -95,8 +94,12 @@ module tq_xform_core #(
   // many stages before the multipliers, so a stall holds both in step.
   wire pipe_clk;
 
-  wire [2*EVEN_BITS-1:0]   fold_even;
+  wire [2*8*LOW_BITS-1:0]  fold_low;
+  wire [2*8*HALF_BITS-1:0] fold_high;
   wire [2*16*ODD_BITS-1:0] fold_odd;
+
+  reg  [FOLD_STAGES*META_BITS-1:0] wait_meta;
+  wire [META_BITS-1:0]             ready_meta = wait_meta[(FOLD_STAGES-1)*META_BITS +: META_BITS];
 
   // Slot s pairs with slot 31 - s, and the slots of a DCT line are laid out
   // so that the first two folds pair two samples or two stale slots. The
@@ -137,7 +140,7 @@ module tq_xform_core #(
 
       // fold the sums again for the even columns
       wire [8*HALF_BITS-1:0] half_sum;
-      reg  [8*HALF_BITS-1:0] second_diff;
+      wire [8*HALF_BITS-1:0] half_diff;
       reg  [16*ODD_BITS-1:0] second_odd;
 
       for (n = 0; n < 8; n = n + 1) begin : g_half
@@ -147,11 +150,8 @@ module tq_xform_core #(
         wire signed [HALF_BITS-1:0] low  = {low_in[ODD_BITS-1], low_in};
         wire signed [HALF_BITS-1:0] high = {high_in[ODD_BITS-1], high_in};
 
-        assign half_sum[n*HALF_BITS +: HALF_BITS] = dct ? low + high : low;
-
-        always @(posedge pipe_clk) begin
-          second_diff[n*HALF_BITS +: HALF_BITS] <= dct ? low - high : high;
-        end
+        assign half_sum[n*HALF_BITS +: HALF_BITS]  = dct ? low + high : low;
+        assign half_diff[n*HALF_BITS +: HALF_BITS] = dct ? low - high : high;
       end
 
       always @(posedge pipe_clk) begin
@@ -164,10 +164,11 @@ module tq_xform_core #(
       // is selected behind the second fold, so the third fold starts from
       // registers.
       if (THIRD_FOLD) begin : g_quarter
+        reg [8*HALF_BITS-1:0] second_diff;
         reg [4*HALF_BITS-1:0] second_low;
         reg [4*HALF_BITS-1:0] second_high;
         reg [1:0]             second_dct;
-        reg [8*LOW_BITS-1:0]  third_sum;
+        reg [4*LOW_BITS-1:0]  third_sum;
         reg [8*HALF_BITS-1:0] third_diff;
         reg [16*ODD_BITS-1:0] third_odd;
 
@@ -185,20 +186,24 @@ module tq_xform_core #(
         end
 
         always @(posedge pipe_clk) begin
-          second_dct <= first_dct;
+          second_diff <= half_diff;
+          second_dct  <= first_dct;
         end
 
-        // fold the sums a third time
+        // Fold the sums a third time. Column 0 takes either the sums or the
+        // differences, so the group that enters the multipliers next picks
+        // them here and the multiplier operands start from a register.
         for (n = 0; n < 4; n = n + 1) begin : g_pair
           wire                       dct     = second_dct[n/2];
           wire [HALF_BITS-1:0]       low_in  = second_low[n*HALF_BITS +: HALF_BITS];
           wire [HALF_BITS-1:0]       high_in = second_high[n*HALF_BITS +: HALF_BITS];
           wire signed [LOW_BITS-1:0] low  = {low_in[HALF_BITS-1], low_in};
           wire signed [LOW_BITS-1:0] high = {high_in[HALF_BITS-1], high_in};
+          wire [LOW_BITS-1:0]        sum  = dct ? low + high : low;
+          wire [LOW_BITS-1:0]        diff = dct ? low - high : high;
 
           always @(posedge pipe_clk) begin
-            third_sum[n*LOW_BITS +: LOW_BITS]     <= dct ? low + high : low;
-            third_sum[(4+n)*LOW_BITS +: LOW_BITS] <= dct ? low - high : high;
+            third_sum[n*LOW_BITS +: LOW_BITS] <= ready_meta[4] ? diff : sum;
           end
         end
 
@@ -207,23 +212,26 @@ module tq_xform_core #(
           third_odd  <= second_odd;
         end
 
-        assign fold_even[line*EVEN_BITS +: EVEN_BITS]     = {third_diff, third_sum};
-        assign fold_odd[16*line*ODD_BITS +: 16*ODD_BITS] = third_odd;
+        assign fold_low[8*line*LOW_BITS +: 8*LOW_BITS]    = {{4*LOW_BITS{1'b0}}, third_sum[4*LOW_BITS-1:0]};
+        assign fold_high[8*line*HALF_BITS +: 8*HALF_BITS] = third_diff;
+        assign fold_odd[16*line*ODD_BITS +: 16*ODD_BITS]  = third_odd;
       end else begin : g_half_only
-        reg [8*HALF_BITS-1:0] second_sum;
+        reg [8*HALF_BITS-1:0] second_even;
 
+        // Column 0 alternates between the sums and the differences, so the
+        // group that enters the multipliers next picks them here.
         always @(posedge pipe_clk) begin
-          second_sum <= half_sum;
+          second_even <= ready_meta[3] ? half_diff : half_sum;
         end
 
-        assign fold_even[line*EVEN_BITS +: EVEN_BITS]     = {second_diff, second_sum};
-        assign fold_odd[16*line*ODD_BITS +: 16*ODD_BITS] = second_odd;
+        assign fold_low[8*line*LOW_BITS +: 8*LOW_BITS]    = second_even;
+        assign fold_high[8*line*HALF_BITS +: 8*HALF_BITS] = {8*HALF_BITS{1'b0}};
+        assign fold_odd[16*line*ODD_BITS +: 16*ODD_BITS]  = second_odd;
       end
     end
   endgenerate
 
-  reg [FOLD_STAGES-1:0]           wait_valid;
-  reg [FOLD_STAGES*META_BITS-1:0] wait_meta;
+  reg [FOLD_STAGES-1:0] wait_valid;
 
   wire [FOLD_STAGES:0] valid_chain = {wait_valid, issue};
 
@@ -257,7 +265,6 @@ module tq_xform_core #(
   // delay the issued groups by the fold stages
   wire [META_BITS-1:0] issue_meta = {issue_desc, issue_pair, issue_k0, issue_first && (issue_k0 == issue_top),
                                      issue_last && (issue_k0 == 5'd0)};
-  wire [META_BITS-1:0] ready_meta = wait_meta[(FOLD_STAGES-1)*META_BITS +: META_BITS];
 
   wire [(FOLD_STAGES+1)*META_BITS-1:0] meta_chain = {wait_meta, issue_meta};
 
@@ -274,15 +281,21 @@ module tq_xform_core #(
     stage3_meta <= stage2_meta;
   end
 
-  // rounding and shift of each stage
+  // rounding of the second stage
   wire [1:0] stage1_size      = stage1_meta[14:13];
   wire [1:0] stage1_transform = stage1_meta[16:15];
   wire [3:0] stage1_shift     = COLUMN ? ((stage1_transform == 2'd2) ? 4'd6 : {2'b10, stage1_size}) : {2'b00, stage1_size} + 4'd2;
   wire [11:0] round_term = 12'd1 << (stage1_shift - 4'd1);
 
-  wire [1:0] stage3_size      = stage3_meta[14:13];
-  wire [1:0] stage3_transform = stage3_meta[16:15];
-  wire [3:0] stage3_shift     = COLUMN ? ((stage3_transform == 2'd2) ? 4'd6 : {2'b10, stage3_size}) : {2'b00, stage3_size} + 4'd2;
+  // decode the output shift a stage ahead, since it steers every result bit
+  wire [1:0] stage2_size      = stage2_meta[14:13];
+  wire [1:0] stage2_transform = stage2_meta[16:15];
+  wire [3:0] stage2_shift     = COLUMN ? ((stage2_transform == 2'd2) ? 4'd6 : {2'b10, stage2_size}) : {2'b00, stage2_size} + 4'd2;
+  reg  [3:0] stage3_shift;
+
+  always @(posedge pipe_clk) begin
+    stage3_shift <= stage2_shift;
+  end
 
   wire [W*OUT_BITS-1:0] result;
 
@@ -292,9 +305,8 @@ module tq_xform_core #(
       localparam TERMS      = 32 >> FOLDS;
       localparam GROUPS     = TERMS / 4;
       localparam OP_BITS    = IN_BITS + FOLDS;
-      localparam PROD_BITS  = OP_BITS + 7;
-      localparam PART_BITS  = OP_BITS + 9;
-      localparam [PROD_BITS-1:0] SIGN_FIX = {7'd43, {OP_BITS{1'b0}}};
+      localparam [SUM_BITS-1:0] FIX_UNIT = {{SUM_BITS-1{1'b0}}, 1'b1} << OP_BITS;
+      localparam [SUM_BITS-1:0] SIGN_FIX = {SUM_BITS{1'b0}} - FIX_UNIT * 10'd340;
 
       // look up the coefficient digits of the waiting column
       wire [12*TERMS-1:0] digits;
@@ -325,93 +337,92 @@ module tq_xform_core #(
       for (line = 0; line < 2; line = line + 1) begin : g_lane
         localparam J = LANES * line + c;
 
-        // multiply by the coefficient digits
-        reg [TERMS*PROD_BITS-1:0] stage1_prod;
+        // form the partial products of the coefficient digits
+        wire [4*TERMS*SUM_BITS-1:0] booth;
+        wire [TERMS-1:0]            top_minus;
 
         for (n = 0; n < TERMS; n = n + 1) begin : g_prod
           wire signed [OP_BITS-1:0] operand;
           wire [OP_BITS:0]          wide = {operand[OP_BITS-1], operand};
-          wire [4*(OP_BITS+1)-1:0]  rows;
-          wire [6:0]                negate = {stage0_digits[12*n+11], 1'b0, stage0_digits[12*n+8], 1'b0,
-                                              stage0_digits[12*n+5], 1'b0, stage0_digits[12*n+2]};
 
+          // Each row carries its sign as an inverted top bit, and SIGN_FIX
+          // adds the -2^(OP_BITS + 2d) that this leaves out of the rows. The
+          // +1 of a negative digit sits in the free low bits of the next row,
+          // and that of the top digit is counted per group.
           for (d = 0; d < 4; d = d + 1) begin : g_digit
             wire             one     = stage0_digits[12*n+3*d];
             wire             two     = stage0_digits[12*n+3*d+1];
             wire             minus   = stage0_digits[12*n+3*d+2];
             wire [OP_BITS:0] partial = (({OP_BITS+1{one}} & wide) | ({OP_BITS+1{two}} & {wide[OP_BITS-1:0], 1'b0})) ^
                                        {OP_BITS+1{minus}};
-            assign rows[d*(OP_BITS+1) +: OP_BITS+1] = {~partial[OP_BITS], partial[OP_BITS-1:0]};
+            wire [OP_BITS:0] row     = {~partial[OP_BITS], partial[OP_BITS-1:0]};
+            wire             carry   = (d == 0) ? 1'b0 : stage0_digits[12*n+3*d-1];
+            localparam       BELOW   = (d == 0) ? 0 : 2 * d - 2;
+
+            assign booth[(4*n+d)*SUM_BITS +: SUM_BITS] = ({{SUM_BITS-OP_BITS-1{1'b0}}, row} << (2 * d)) |
+                                                         ({{SUM_BITS-1{1'b0}}, carry} << BELOW);
           end
 
-          // Each row carries its sign as an inverted top bit, and SIGN_FIX
-          // adds the -2^(OP_BITS + 2d) that this leaves out of the rows.
-          wire [PROD_BITS-1:0] prod = {6'd0, rows[0 +: OP_BITS+1]} + {4'd0, rows[OP_BITS+1 +: OP_BITS+1], 2'd0} +
-                                      {2'd0, rows[2*(OP_BITS+1) +: OP_BITS+1], 4'd0} +
-                                      {rows[3*(OP_BITS+1) +: OP_BITS+1], 6'd0} +
-                                      {{PROD_BITS-7{1'b0}}, negate} + SIGN_FIX;
+          assign top_minus[n] = stage0_digits[12*n+11];
 
           // Column 0 of two lanes alternates between k = 2 and 0 mod 4,
-          // and column 0 of four lanes between 4 and 0 mod 8, so their
-          // operands follow that bit of the group base.
+          // and column 0 of four lanes between 4 and 0 mod 8. The folds
+          // pick the matching operands for the group.
           if (FOLDS == 1) begin : g_odd
             assign operand = fold_odd[(16*line+n)*ODD_BITS +: ODD_BITS];
-          end else if (FOLDS == 3) begin : g_quarter
-            assign operand = stage0_meta[4] ? fold_even[line*EVEN_BITS+(4+n)*LOW_BITS +: LOW_BITS] :
-                                              fold_even[line*EVEN_BITS+n*LOW_BITS +: LOW_BITS];
-          end else if (THIRD_FOLD) begin : g_upper
-            assign operand = fold_even[line*EVEN_BITS+8*LOW_BITS+n*HALF_BITS +: HALF_BITS];
-          end else begin : g_half
-            assign operand = stage0_meta[3] ? fold_even[line*EVEN_BITS+8*LOW_BITS+n*HALF_BITS +: HALF_BITS] :
-                                              fold_even[line*EVEN_BITS+n*LOW_BITS +: LOW_BITS];
-          end
-
-          always @(posedge pipe_clk) begin
-            stage1_prod[n*PROD_BITS +: PROD_BITS] <= prod;
+          end else if (FOLDS == 3 || !THIRD_FOLD) begin : g_low
+            assign operand = fold_low[(8*line+n)*LOW_BITS +: LOW_BITS];
+          end else begin : g_upper
+            assign operand = fold_high[(8*line+n)*HALF_BITS +: HALF_BITS];
           end
         end
 
-        // add partial sums of four, with the rounding in the first
-        reg [GROUPS*PART_BITS-1:0] stage2_part;
+        // Reduce the rows of four terms to three carry-save vectors. The
+        // carry-propagate add waits for the last stage, so every stage
+        // holds at most a few adder levels.
+        reg [3*GROUPS*SUM_BITS-1:0] stage1_save;
 
         for (n = 0; n < GROUPS; n = n + 1) begin : g_part
-          wire [PROD_BITS-1:0]        raw0 = stage1_prod[(4*n+0)*PROD_BITS +: PROD_BITS];
-          wire [PROD_BITS-1:0]        raw1 = stage1_prod[(4*n+1)*PROD_BITS +: PROD_BITS];
-          wire [PROD_BITS-1:0]        raw2 = stage1_prod[(4*n+2)*PROD_BITS +: PROD_BITS];
-          wire [PROD_BITS-1:0]        raw3 = stage1_prod[(4*n+3)*PROD_BITS +: PROD_BITS];
-          wire signed [PART_BITS-1:0] p0 = {{2{raw0[PROD_BITS-1]}}, raw0};
-          wire signed [PART_BITS-1:0] p1 = {{2{raw1[PROD_BITS-1]}}, raw1};
-          wire signed [PART_BITS-1:0] p2 = {{2{raw2[PROD_BITS-1]}}, raw2};
-          wire signed [PART_BITS-1:0] p3 = {{2{raw3[PROD_BITS-1]}}, raw3};
-          wire signed [PART_BITS-1:0] rounding = (n == 0) ? {{PART_BITS-12{1'b0}}, round_term} : {PART_BITS{1'b0}};
-          wire signed [PART_BITS-1:0] part = p0 + p1 + p2 + p3 + rounding;
+          wire [2:0]            count = top_minus[4*n] + top_minus[4*n+1] + top_minus[4*n+2] + top_minus[4*n+3];
+          wire [SUM_BITS-1:0]   fix   = SIGN_FIX | ({{SUM_BITS-3{1'b0}}, count} << 6);
+          wire [3*SUM_BITS-1:0] part;
+
+          tq_xform_tree #(
+            .WIDTH (SUM_BITS),
+            .ROWS  (17),
+            .OUTS  (3)
+          ) u_tree (
+            .rows ({fix, booth[16*n*SUM_BITS +: 16*SUM_BITS]}),
+            .sums (part)
+          );
+
           always @(posedge pipe_clk) begin
-            stage2_part[n*PART_BITS +: PART_BITS] <= part;
+            stage1_save[3*n*SUM_BITS +: 3*SUM_BITS] <= part;
           end
         end
 
-        // add the lane sums
-        reg  [SUM_BITS-1:0]        stage3_sum;
-        wire [GROUPS*SUM_BITS-1:0] wide_part;
+        // reduce the groups and the rounding to two vectors
+        reg  [2*SUM_BITS-1:0] stage2_save;
+        wire [2*SUM_BITS-1:0] lane_save;
 
-        for (n = 0; n < GROUPS; n = n + 1) begin : g_wide
-          wire [PART_BITS-1:0] raw = stage2_part[n*PART_BITS +: PART_BITS];
-          assign wide_part[n*SUM_BITS +: SUM_BITS] = {{SUM_BITS-PART_BITS{raw[PART_BITS-1]}}, raw};
+        tq_xform_tree #(
+          .WIDTH (SUM_BITS),
+          .ROWS  (3 * GROUPS + 1),
+          .OUTS  (2)
+        ) u_tree (
+          .rows ({{{SUM_BITS-12{1'b0}}, round_term}, stage1_save}),
+          .sums (lane_save)
+        );
+
+        always @(posedge pipe_clk) begin
+          stage2_save <= lane_save;
         end
 
-        if (GROUPS == 4) begin : g_sum4
-          always @(posedge pipe_clk) begin
-            stage3_sum <= wide_part[0 +: SUM_BITS] + wide_part[SUM_BITS +: SUM_BITS] +
-                          wide_part[2*SUM_BITS +: SUM_BITS] + wide_part[3*SUM_BITS +: SUM_BITS];
-          end
-        end else if (GROUPS == 2) begin : g_sum2
-          always @(posedge pipe_clk) begin
-            stage3_sum <= wide_part[0 +: SUM_BITS] + wide_part[SUM_BITS +: SUM_BITS];
-          end
-        end else begin : g_sum1
-          always @(posedge pipe_clk) begin
-            stage3_sum <= wide_part;
-          end
+        // add the carry-save pair
+        reg [SUM_BITS-1:0] stage3_sum;
+
+        always @(posedge pipe_clk) begin
+          stage3_sum <= stage2_save[0 +: SUM_BITS] + stage2_save[SUM_BITS +: SUM_BITS];
         end
 
         // scale and saturate
