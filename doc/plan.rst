@@ -210,19 +210,23 @@ fill and decap excluded) over the core area less the macros and the keep-out.
      - 12,449 um²
    * - Four 128x64 macros, 8.36 x 33.6 um each
      - 1,124 um²
-   * - Keep-out at 270 um height (67.5 x 67.5 um)
-     - 4,556 um²
-   * - Core of the 432 x 270 um A0 outline (1.08 um margin)
-     - 115,128 um²
+   * - Keep-out at 256 um height (64 x 64 um, 62.9 x 62.9 um inside the core)
+     - 3,959 um²
+   * - Core of the 409.6 x 256 um A0 outline (1.08 um margin)
+     - 103,425 um²
    * - Free area (core less macros and keep-out)
-     - 96,999 um²
+     - 85,893 um²
    * - Cells at 50% utilization
-     - 48,500 um²
+     - 42,946 um²
 
-The A0 outline is set from the trial synthesis at two lanes, whose 43,470 um²
-of logic (without macros) grows to about 48,000 um² with scan flops, taps and
-placement buffering, so that the placed cell area is near 50% of the free
-area. The outline is fixed at the first full pass. B0 keeps the height, loses
+The A0 outline was first set at 432 x 270 um from the trial synthesis at two
+lanes, whose placed cells took 48,928 um² (50.4%, run place-a0-3). Folding
+the transform lanes again cut the cell area, to 40,505 um² in the CI
+placement at commit e8ee34d (41.7% of that outline) and 44,880 um² after
+timing-driven global placement (run place-a0-4). The outline was therefore
+reduced to 409.6 x 256 um, where these figures give 47% and 52%. Clock
+tree, hold and timing repair add to the area, and the outline is fixed at
+the first full pass. B0 keeps the height, loses
 about 5% of the width at the east edge and lands near 55%.
 
 Each group of four 64x256 macros is a 2x2 stack, 66.5 x 93.6 um, with its two

@@ -43,7 +43,7 @@ export SETUP_SLACK_MARGIN ?= 0
 
 # Floorplan
 # The A0 outline is 1.6:1. B0 keeps the height and narrows DIE_WIDTH.
-export DIE_HEIGHT ?= 270
+export DIE_HEIGHT ?= 256
 export A0_WIDTH := $(shell awk "BEGIN { print $(DIE_HEIGHT) * 1.6 }")
 export DIE_WIDTH ?= $(A0_WIDTH)
 export CORE_MARGIN_UM ?= 1.08
