@@ -80,3 +80,13 @@ that figure.
      - \-
      - 48,979
      - ``place-a0.rst``
+   * - place-a0-4
+     - c350182
+     - detailed placement, gates clean, outline 403.2 x 252 um
+     - -364.9
+     - -500.3
+     - -12.3
+     - \-
+     - \-
+     - 41,638
+     - ``place-a0.rst``

@@ -149,3 +149,47 @@ legal database::
 The timing is that of run place-a0-2, since neither the RTL nor the placement
 settings changed. The layout picture in the README is of this run. The RTL
 changes that answer its worst paths (commit ``c350182``) are not placed yet.
+
+Run place-a0-4
+--------------
+
+The RTL of ``c350182`` (each fold of the transform lanes registered, the
+transform type decoded with the descriptor) on a smaller outline of 403.2 x
+252 um, which the next commit widened again to 409.6 x 256 um. Synthesis gave
+287,532 cells. Global placement took 49 minutes on 6 threads, and the gates
+passed::
+
+    Placed timing at ss: setup WNS -364.9 ps, TNS -500288.1 ps, hold WNS 11.9 ps
+    Placed timing at ff: setup WNS 195.0 ps, TNS 0.0 ps, hold WNS -12.3 ps
+    Placement gates: constraints, placement, macros and supplies clean
+    PASS utilization: 50.3% (41638 um2 of cells in 82744 um2 free), limit 50 +- 5%
+    PASS SLVT share: 14.1% of 307190 cells (L 84897, R 178840, SL 43453), limit 32%
+
+The registered folds moved the worst column-stage paths from the descriptor
+to the operand select of the products. One select bit (``stage0_meta[3]``)
+fans out through four levels of placement buffers (about 210 ps) to some 400
+mux inputs, and the 6-operand product sum and its 33-bit carry-propagate add
+follow::
+
+    Startpoint: u_col/u_core/stage0_meta[3]$_DFF_P_
+    Endpoint: u_col/u_core/g_column[0].g_lane[0].g_part[0].raw2[32]$_DFF_P_
+        20   35.2   44.7   43.3  138.8 v u_col/u_core/place96735/Y (BUFx10_ASAP7_75t_L)
+        13   24.8   20.5   63.4  202.3 v u_col/u_core/place96723/Y (BUFx24_ASAP7_75t_L)
+        17   12.2   26.2   72.6  274.9 v u_col/u_core/place96720/Y (BUFx6f_ASAP7_75t_L)
+         ...
+                                 -364.9   slack (VIOLATED)
+
+Of 5,456 failing endpoints, the worst groups were the transform cores (column
+-365 ps, row -276 ps), the CCP differences (-301 ps), and paths that cross
+units through handshakes: ingress to CCP and back (-208 ps), ingress through
+the trellis into the coefficient tiles (-253 ps). Commit ``42147f5`` answers
+each: carry-save products and partial sums with the operand select moved
+into the fold, a registered CCP input stage whose ready comes from a flop,
+a registered token path and an input skid in the trellis, and two stages for
+the SAD sum.
+
+A setup repair (``repair_timing -setup``) on the place-a0-3 database was
+tried as a way to judge the RTL after sizing. In 20 minutes it moved the
+worst slack from -404 to -318 ps while all 5,352 failing endpoints still
+failed, so repair at this stage cannot replace the RTL changes, and the
+placed figures here are before any setup repair.
