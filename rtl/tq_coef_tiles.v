@@ -30,7 +30,7 @@ module tq_coef_tiles #(
 
   localparam STEPS = 16 / LANES;
   localparam [31:0] STEP_FINAL = STEPS - 1;
-  localparam [31:0] STEP_NEAR = STEPS - 2;
+  localparam [31:0] STEP_NEAR = STEPS - 3;
   localparam [31:0] LANE_TOTAL = LANES;
   localparam [31:0] BLOCK_FINAL = BLOCKS - 1;
   localparam [31:0] BLOCK_TOTAL = BLOCKS;
@@ -129,13 +129,15 @@ module tq_coef_tiles #(
   // write side state
   reg          block_open;
   reg  [6:0]   write_base;
-  reg  [1:0]   fifo_count;
+  reg  [1:0]   fifo_valid;
   reg  [255:0] fifo_data0;
   reg  [255:0] fifo_data1;
   reg  [6:0]   fifo_slot0;
   reg  [6:0]   fifo_slot1;
   reg          fifo_word0;
   reg          fifo_word1;
+  reg          write_free;
+  reg  [255:0] write_data;
 
   // block descriptors
   reg  [44:0]            info_desc [0:BLOCKS-1];
@@ -143,15 +145,19 @@ module tq_coef_tiles #(
   reg  [BLOCK_PTR_W-1:0] info_last;
   reg  [BLOCK_PTR_W-1:0] info_read;
   reg  [BLOCK_PTR_W:0]   info_count;
+  reg  [1:0]             read_size;
+  reg  [1:0]             read_scan;
   wire                   info_full = (info_count == BLOCK_LIMIT);
 
   // read side state
   reg  [127:0] present;
   reg  [6:0]   read_slot;
+  reg          read_hit;
   reg  [5:0]   read_rank;
   reg  [2:0]   read_x;
   reg  [2:0]   read_y;
   reg  [1:0]   busy;
+  reg  [1:0]   read_request;
   reg  [1:0]   issued;
   reg  [1:0]   loaded;
   reg          out_pair;
@@ -189,24 +195,27 @@ module tq_coef_tiles #(
     end
   endgenerate
 
-  assign ct_ready = (fifo_count != 2'd2) && (block_open || !info_full);
+  assign ct_ready = (fifo_valid != 2'b11) && (block_open || !info_full);
 
   // arbitrate macro access
   // A read wins over a clashing write only when the group being sent is nearly done, so writes keep their rate and
   // the next group still arrives in time. Reads alternate macro pairs because slots are allocated in reverse scan.
+  // A read needs three cycles to reach the capture registers behind the registered macro pins, so it turns urgent
+  // with three steps of the other group left.
   wire       read_active = (info_count != 0);
   wire [44:0] head_desc = info_desc[info_read];
-  wire [1:0] read_size = head_desc[3:2];
-  wire [1:0] read_scan = head_desc[7:6];
   wire [5:0] read_final = (6'd1 << (2 * read_size)) - 6'd1;
   wire       read_pair = read_slot[0];
-  wire       read_can = read_active && present[read_slot] && !busy[read_pair];
-  wire       write_can = (fifo_count != 2'd0) && !present[fifo_slot0];
+  wire       read_can = read_active && read_hit && !busy[read_pair];
+  wire       write_can = fifo_valid[0] && write_free;
   wire       clash = (fifo_slot0[0] == read_pair);
   wire       urgent = !busy[!read_pair] || (loaded[!read_pair] && out_pair != read_pair && out_step >= NEAR_STEP);
   wire       read_go = read_can && (!write_can || !clash || urgent);
   wire       write_go = write_can && !(read_go && clash);
   wire       pop = write_go;
+  wire       move = fifo_valid[1] && (!fifo_valid[0] || pop);
+  wire       write_set = write_go && !fifo_word0;
+  wire [6:0] read_slot_next = read_slot + 7'd1;
 
   // step to the next group in reverse scan
   wire [2:0] mask = (3'd1 << read_size) - 3'd1;
@@ -247,49 +256,55 @@ module tq_coef_tiles #(
   end
 
   // run the unit clock while anything moves
-  assign unit_enable = reset || ct_valid || (fifo_count != 2'd0) || read_active || tr_valid || (busy != 2'b00) || (issued != 2'b00);
+  assign unit_enable = reset || ct_valid || (fifo_valid != 2'b00) || read_active || tr_valid || (busy != 2'b00) || (issued != 2'b00);
 
   // track blocks on the write side
   always @(posedge clk) begin
     if (reset) begin
       block_open <= 1'b0;
       write_base <= 7'd0;
-      fifo_count <= 2'd0;
+      fifo_valid <= 2'b00;
+      write_free <= 1'b1;
     end else begin
       if (ct_fire && ct_first) block_open <= 1'b1;
       if (ct_fire && ct_last) begin
         block_open <= 1'b0;
         write_base <= write_base + block_groups;
       end
-      fifo_count <= fifo_count + {1'b0, push} - {1'b0, pop};
+      fifo_valid[0] <= move || (fifo_valid[0] && !pop);
+      fifo_valid[1] <= push || (fifo_valid[1] && !move);
+
+      // look up the slot of the next head
+      if (move) begin
+        write_free <= !(present[fifo_slot1] && !(read_go && read_slot == fifo_slot1)) && !(write_set && fifo_slot0 == fifo_slot1);
+      end else begin
+        write_free <= write_free || (read_go && read_slot == fifo_slot0);
+      end
     end
   end
 
-  // queue two words, head in entry 0
+  // queue two words, tail in entry 1 and head in entry 0
+  // Every word enters at the tail, so the presence bit of the head slot can be looked up a cycle ahead.
   always @(posedge gclk) begin
-    if (pop) begin
-      if (fifo_count == 2'd2) begin
-        fifo_data0 <= fifo_data1;
-        fifo_slot0 <= fifo_slot1;
-        fifo_word0 <= fifo_word1;
-      end else begin
-        fifo_data0 <= in_word;
-        fifo_slot0 <= in_slot;
-        fifo_word0 <= ct_cpair[0];
-      end
-    end else if (push && fifo_count == 2'd0) begin
-      fifo_data0 <= in_word;
-      fifo_slot0 <= in_slot;
-      fifo_word0 <= ct_cpair[0];
-    end
-    if (push && ((fifo_count == 2'd1 && !pop) || (fifo_count == 2'd2 && pop))) begin
+    if (push) begin
       fifo_data1 <= in_word;
       fifo_slot1 <= in_slot;
       fifo_word1 <= ct_cpair[0];
     end
+    if (move) begin
+      fifo_data0 <= fifo_data1;
+      fifo_slot0 <= fifo_slot1;
+      fifo_word0 <= fifo_word1;
+    end
+    write_data <= fifo_data0;
   end
 
   // count block descriptors
+  wire                   info_store = ct_fire && ct_first;
+  wire                   info_retire = read_go && read_rank == read_final;
+  wire [BLOCK_PTR_W-1:0] info_read_step = (info_read == LAST_BLOCK) ? {BLOCK_PTR_W{1'b0}} : info_read + 1'b1;
+  wire [44:0]            step_desc = info_desc[info_read_step];
+
   always @(posedge clk) begin
     if (reset) begin
       info_write <= {BLOCK_PTR_W{1'b0}};
@@ -297,12 +312,30 @@ module tq_coef_tiles #(
       info_read <= {BLOCK_PTR_W{1'b0}};
       info_count <= {(BLOCK_PTR_W+1){1'b0}};
     end else begin
-      if (ct_fire && ct_first) begin
+      if (info_store) begin
         info_last <= info_write;
         info_write <= (info_write == LAST_BLOCK) ? {BLOCK_PTR_W{1'b0}} : info_write + 1'b1;
       end
-      if (read_go && read_rank == read_final) info_read <= (info_read == LAST_BLOCK) ? {BLOCK_PTR_W{1'b0}} : info_read + 1'b1;
-      info_count <= info_count + {{BLOCK_PTR_W{1'b0}}, ct_fire && ct_first} - {{BLOCK_PTR_W{1'b0}}, read_go && read_rank == read_final};
+      if (info_retire) info_read <= info_read_step;
+      info_count <= info_count + {{BLOCK_PTR_W{1'b0}}, info_store} - {{BLOCK_PTR_W{1'b0}}, info_retire};
+    end
+  end
+
+  // keep size and scan of the head block in registers
+  // They follow the descriptor at info_read, including a store into that entry, so the step logic of the read
+  // side does not wait for the descriptor select.
+  always @(posedge gclk) begin
+    if (info_retire) begin
+      if (info_store && info_write == info_read_step) begin
+        read_size <= ct_desc[3:2];
+        read_scan <= ct_desc[7:6];
+      end else begin
+        read_size <= step_desc[3:2];
+        read_scan <= step_desc[7:6];
+      end
+    end else if (info_store && info_write == info_read) begin
+      read_size <= ct_desc[3:2];
+      read_scan <= ct_desc[7:6];
     end
   end
 
@@ -317,10 +350,12 @@ module tq_coef_tiles #(
     if (reset) begin
       present <= 128'd0;
       read_slot <= 7'd0;
+      read_hit <= 1'b0;
       read_rank <= 6'd0;
       read_x <= 3'd7;
       read_y <= 3'd7;
       busy <= 2'b00;
+      read_request <= 2'b00;
       issued <= 2'b00;
       loaded <= 2'b00;
       out_pair <= 1'b0;
@@ -329,10 +364,18 @@ module tq_coef_tiles #(
       group_last <= 2'b00;
       tr_valid <= 1'b0;
     end else begin
-      if (write_go && !fifo_word0) present[fifo_slot0] <= 1'b1;
+      if (write_set) present[fifo_slot0] <= 1'b1;
+
+      // look up the slot of the next read
+      if (read_go) begin
+        read_hit <= present[read_slot_next] || (write_set && fifo_slot0 == read_slot_next);
+      end else begin
+        read_hit <= read_hit || (write_set && fifo_slot0 == read_slot);
+      end
+
       if (read_go) begin
         present[read_slot] <= 1'b0;
-        read_slot <= read_slot + 7'd1;
+        read_slot <= read_slot_next;
         group_first[read_pair] <= (read_rank == 6'd0);
         group_last[read_pair] <= (read_rank == read_final);
         if (read_rank == read_final) begin
@@ -345,7 +388,8 @@ module tq_coef_tiles #(
           read_y <= next_y;
         end
       end
-      issued <= {read_go && read_pair, read_go && !read_pair};
+      read_request <= {read_go && read_pair, read_go && !read_pair};
+      issued <= read_request;
       if (tr_valid && tr_ready && !load) tr_valid <= 1'b0;
       if (load) begin
         tr_valid <= 1'b1;
@@ -374,17 +418,37 @@ module tq_coef_tiles #(
   end
 
   // connect the macros, word w of slot s in macro 2*s[0]+w at address s/2
+  // Enable, write enable and address are registered, because the macro setup is long and its pins are far from
+  // the arbiter. The write data follows the head one cycle later to match.
   generate
     for (m = 0; m < 4; m = m + 1) begin : g_macro
       localparam [1:0] MACRO = m;
       wire write_here = write_go && ({fifo_slot0[0], fifo_word0} == MACRO);
       wire read_here = read_go && (read_pair == MACRO[1]);
+      reg       macro_ce;
+      reg       macro_we;
+      reg [5:0] macro_addr;
+
+      always @(posedge clk) begin
+        if (reset) begin
+          macro_ce <= 1'b0;
+          macro_we <= 1'b0;
+        end else begin
+          macro_ce <= write_here || read_here;
+          macro_we <= write_here;
+        end
+      end
+
+      always @(posedge gclk) begin
+        macro_addr <= write_here ? fifo_slot0[6:1] : read_slot[6:1];
+      end
+
       tq_sram_64x256 u_tile_ram (
         .clk(clk),
-        .ce(write_here || read_here),
-        .we(write_here),
-        .addr(write_here ? fifo_slot0[6:1] : read_slot[6:1]),
-        .wdata(fifo_data0),
+        .ce(macro_ce),
+        .we(macro_we),
+        .addr(macro_addr),
+        .wdata(write_data),
         .rdata(macro_rdata[m])
       );
     end
