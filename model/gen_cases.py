@@ -397,6 +397,18 @@ def sizes():
     stream.block(0, smooth(rng, 32, 16000, 1200), segment=segment, probe=True)
     for component in (1, 2):
         stream.block(component, smooth(rng, 32, 4000, 1200), segment=segment, probe=True)
+    segment += 1
+
+    # Slide 32x32 blocks against the trellis read
+    # Each block follows one stray beat more than the block before, which delays its column stage by about two
+    # cycles against the trellis. In some blocks the trellis then reads the group ahead of a new column strip in the
+    # cycle in which the first word of that strip is written, and it must wait for the second word before it reads
+    # the strip's first group.
+    drain = True
+    for stray_count in range(18):
+        stream.stray(stray_count)
+        stream.block(stray_count % 3, smooth(rng, 32, 16000, 1200), segment=segment, drain=drain)
+        drain = False
     return emit(stream)
 
 
