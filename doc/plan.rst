@@ -312,7 +312,8 @@ beat with the model. Its runs are listed in ``design.json`` and each review
 finding names its run in the design review table.
 
 The mutant check draws 30 mutants over all modules and 20 in control logic.
-At two lanes the bench catches 29 and 19 of them. The survivors were studied
+At two lanes and commit 071d8b7 the bench catches 29 and 20 of them. The
+table lists the survivors of that draw and of earlier ones. They were studied
 by reading the RTL and by directed runs, not by a formal proof:
 
 .. list-table::
@@ -327,3 +328,12 @@ by reading the RTL and by directed runs, not by a formal proof:
      - It shows only for a Cb or Cr block with CCP on that arrives before its luma block, which the specification
        leaves outside its scope. The design then uses weight 0, and the mutant waits for rY forever. Stating that
        outcome in the specification and the model would let a test catch it
+
+A four-state simulation in Icarus (``tb/reset_x_tb.v``, ``make reset-sim``)
+starts every flop and macro word unknown, drives the data inputs unknown,
+holds ``rst_n`` low for the minimum of 16 cycles and then checks that the
+ready and valid outputs are low during reset and that no control output is
+unknown for 400 cycles after it. It runs on the RTL only, where an unknown
+condition in an ``if`` takes the else branch, so a gate-level run would be a
+stronger check. The receiver stays ready throughout, so unknown states that
+only back-pressure would reach are not exercised.

@@ -90,3 +90,13 @@ that figure.
      - \-
      - 41,638
      - ``place-a0.rst``
+   * - place-a0-5
+     - 42147f5
+     - detailed placement, gates clean
+     - -139.6
+     - -4.8
+     - -11.8
+     - \-
+     - \-
+     - 40,587
+     - ``place-a0.rst``

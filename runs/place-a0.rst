@@ -193,3 +193,57 @@ tried as a way to judge the RTL after sizing. In 20 minutes it moved the
 worst slack from -404 to -318 ps while all 5,352 failing endpoints still
 failed, so repair at this stage cannot replace the RTL changes, and the
 placed figures here are before any setup repair.
+
+Run place-a0-5
+--------------
+
+The RTL of ``42147f5``, which pipelines every path group that failed in
+place-a0-3 and place-a0-4, on the 409.6 x 256 um outline of ``33d8ae0``.
+Synthesis gave 296,452 cells (20.5 minutes), global placement took 44
+minutes on 8 threads, and the gates and the floorplan check passed::
+
+    Placed timing at ss: setup WNS -139.6 ps, TNS -4817.3 ps, hold WNS 13.5 ps
+    Placed timing at ff: setup WNS 251.5 ps, TNS 0.0 ps, hold WNS -11.8 ps
+    Placement gates: constraints, placement, macros and supplies clean
+    PASS utilization: 47.3% (40587 um2 of cells in 85874 um2 free), limit 50 +- 5%
+    PASS SLVT share: 22.2% of 290400 cells (L 65798, R 160194, SL 64408), limit 32%
+    check_floorplan: 18 passed, 0 failed
+
+The failing endpoints fell from 5,456 to 182, and the total negative slack
+from -500 ns to -4.8 ns. Nearly all that remain are in the level queue of
+the egress unit (``u_egress.u_queue``). Its read pointer drives the read mux
+of the queue through an inverter with a fanout of 75, and egress decides the
+next pop from the data read, so read pointer, read mux, an OR reduction in
+egress and the pointer increment form one path::
+
+    Startpoint: u_egress.u_queue/_15470_
+    Endpoint: u_egress.u_queue/read_ptr[2]$_SDFFE_PP0P_
+        75   83.4   85.1   34.4  174.0 ^ u_egress.u_queue/_08524_/Y (INVx11_ASAP7_75t_SL)
+        10   16.3  110.2  141.3  315.4 ^ u_egress.u_queue/place39495/Y (BUFx2_ASAP7_75t_L)
+         ...
+                                 -139.6   slack (VIOLATED)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Endpoints failing
+     - Worst slack (ps)
+   * - Egress queue pointers, count and storage
+     - 16
+     - -139.6
+   * - Egress output skid and ``lvl_*`` registers
+     - 152
+     - -51.4
+   * - CCP operand register ``s_luma``
+     - 6
+     - -47.1
+   * - Trellis level costs (``k_level_high`` and others)
+     - 8
+     - -14.7
+
+The fix is a registered head in the queue, so that no pop decision depends
+on the read mux in the same cycle. The coefficient tiles, whose own paths
+failed by up to -162 ps in place-a0-4, did not fail here, though their RTL
+is that of place-a0-4; their registered macro pins (``f75e6b5``) are judged
+by the next run.
