@@ -108,8 +108,8 @@ or flow run that covers it. Bench runs are the ``+test=`` entries of
      - high
      - Each unit's piped reset is ORed into the enable of every clock gate it owns, the rate-table groups included, and
        the minimum reset length covers the reset pipe.
-     - bench ``reset_min`` (reset at the minimum length in mid-traffic). The four-state reset simulation is not
-       written yet.
+     - bench ``reset_min`` (reset at the minimum length in mid-traffic), and the four-state reset simulation
+       (``make reset-sim``), which starts every flop unknown and finds every control output known after reset
 
 Gaps settled in the specification
 ---------------------------------

@@ -100,3 +100,13 @@ that figure.
      - \-
      - 40,587
      - ``place-a0.rst``
+   * - ci-5
+     - 42147f5
+     - detailed placement without timing-driven mode (CI variant), gates clean
+     - -1,361.9
+     - -5,446.9
+     - -11.8
+     - \-
+     - \-
+     - 42,031
+     - ``place-a0.rst``

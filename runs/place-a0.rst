@@ -247,3 +247,24 @@ on the read mux in the same cycle. The coefficient tiles, whose own paths
 failed by up to -162 ps in place-a0-4, did not fail here, though their RTL
 is that of place-a0-4; their registered macro pins (``f75e6b5``) are judged
 by the next run.
+
+CI placement of 42147f5 (run ci-5)
+----------------------------------
+
+The placement steps of ``make test`` (variant ``ci``, global placement
+without the timing-driven mode) on the netlist of place-a0-5 and the
+409.6 x 256 um outline, run outside CI to check the new outline before it
+lands. Global placement took 7 minutes on 4 threads, resizing 15 and
+detailed placement with the gates 23. The gates passed, ``signoff run
+--early`` passed lock, placement, exceptions, constrained and sdc, the
+floorplan check failed the copy with a flipped CCP macro as it must, and it
+passed the database::
+
+    PASS utilization: 48.9% (42031 um2 of cells in 85874 um2 free), limit 50 +- 5%
+    check_floorplan: 18 passed, 0 failed
+
+Without the timing-driven mode the placement estimate at SS is -1,361.9 ps
+(TNS -5,447 ns) against -139.6 ps for the timing-driven run of the same
+netlist, so the CI placement judges constraints, floorplan and supplies
+only, and every timing figure in this repository comes from the timing-driven
+``a0`` runs.
