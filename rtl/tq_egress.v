@@ -23,13 +23,14 @@ module tq_egress #(
   output reg  [15:0]          lvl_trailer
 );
 
-  localparam ENTRY_W = LANES * 24 + 19;
+  localparam ENTRY_W = LANES * 24 + 20;
 
   // unit clock gate for the beat registers
   wire gclk;
   wire queue_empty;
+  reg  head_valid;
   reg  skid_valid;
-  wire unit_enable = reset || !queue_empty || lvl_valid || skid_valid;
+  wire unit_enable = reset || !queue_empty || head_valid || lvl_valid || skid_valid;
   tq_clock_gate u_gate (
     .clk(clk),
     .enable(unit_enable),
@@ -37,9 +38,12 @@ module tq_egress #(
     .gclk(gclk)
   );
 
+  // flag nonzero levels on entry
+  wire lv_nonzero = (lv_data != {LANES*24{1'b0}});
+
   // queue levels, one entry per credit
-  wire [ENTRY_W-1:0] head;
-  wire               pop;
+  wire [ENTRY_W-1:0] queue_head;
+  wire               fetch;
   wire               queue_full;
   tq_fifo #(
     .WIDTH(ENTRY_W),
@@ -49,43 +53,66 @@ module tq_egress #(
     .clk(clk),
     .reset(reset),
     .push(lv_valid),
-    .push_data({lv_response, lv_last, lv_upper, lv_trailer, lv_data}),
-    .pop(pop),
-    .head(head),
+    .push_data({lv_response, lv_last, lv_upper, lv_nonzero, lv_trailer, lv_data}),
+    .pop(fetch),
+    .head(queue_head),
     .empty(queue_empty),
     .full(queue_full)
   );
 
+  // prefetch the queue head into a register
+  // An entry leaves the queue and returns its credit once the register is free or being popped, so the pop
+  // decision sees only flops and never the read mux.
+  reg  [ENTRY_W-1:0] head;
+  wire               pop;
+  wire               head_free = !head_valid || pop;
+  assign fetch = head_free && !queue_empty;
+  always @(posedge clk) begin
+    if (reset) head_valid <= 1'b0;
+    else if (head_free) head_valid <= !queue_empty;
+  end
+
+  always @(posedge gclk) begin
+    if (fetch) head <= queue_head;
+  end
+
   wire               head_response = head[ENTRY_W-1];
   wire               head_last = head[ENTRY_W-2];
   wire               head_upper = head[ENTRY_W-3];
+  wire               head_nonzero = head[ENTRY_W-4];
   wire [15:0]        head_trailer = head[LANES*24 +: 16];
   wire [LANES*24-1:0] head_levels = head[LANES*24-1:0];
 
   // form a beat, two transfers make one at two lanes
   wire [95:0] beat_levels;
+  wire        beat_nonzero;
   wire        beat_complete;
   generate
     if (LANES == 4) begin : g_beat4
       assign beat_levels = head_levels;
+      assign beat_nonzero = head_nonzero;
       assign beat_complete = 1'b1;
     end else begin : g_beat2
       reg [47:0] upper_levels;
+      reg        upper_nonzero;
       always @(posedge gclk) begin
-        if (pop && !beat_complete) upper_levels <= head_levels;
+        if (pop && !beat_complete) begin
+          upper_levels <= head_levels;
+          upper_nonzero <= head_nonzero;
+        end
       end
       assign beat_levels = {upper_levels, head_levels};
+      assign beat_nonzero = upper_nonzero || head_nonzero;
       assign beat_complete = head_response || !head_upper;
     end
   endgenerate
 
   // drop leading all-zero beats of a block
   reg  sending;
-  wire beat_nonzero = (beat_levels != 96'd0);
   wire beat_drop = !head_response && !head_last && !sending && !beat_nonzero;
   wire out_ready = !skid_valid;
-  wire beat_push = !queue_empty && beat_complete && !beat_drop && out_ready;
-  assign pop = !queue_empty && (!beat_complete || beat_drop || out_ready);
+  wire beat_push = head_valid && beat_complete && !beat_drop && out_ready;
+  assign pop = head_valid && (!beat_complete || beat_drop || out_ready);
 
   wire [1:0]  beat_kind = head_response ? 2'd2 : head_last ? 2'd1 : 2'd0;
   wire [95:0] beat_data = head_response ? {48'd0, head_levels[47:0]} : beat_levels;
@@ -96,7 +123,7 @@ module tq_egress #(
       sending <= 1'b0;
       lv_credit <= 1'b0;
     end else begin
-      lv_credit <= pop;
+      lv_credit <= fetch;
       if (pop && beat_complete && !head_response) begin
         if (head_last) sending <= 1'b0;
         else if (!beat_drop) sending <= 1'b1;
