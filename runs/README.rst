@@ -110,3 +110,13 @@ that figure.
      - \-
      - 42,031
      - ``place-a0.rst``
+   * - place-a0-6
+     - f75e6b5
+     - detailed placement, gates clean
+     - +11.0
+     - 0
+     - -14.3
+     - \-
+     - \-
+     - 40,629
+     - ``place-a0.rst``

@@ -268,3 +268,58 @@ Without the timing-driven mode the placement estimate at SS is -1,361.9 ps
 netlist, so the CI placement judges constraints, floorplan and supplies
 only, and every timing figure in this repository comes from the timing-driven
 ``a0`` runs.
+
+Run place-a0-6
+--------------
+
+The RTL of ``f75e6b5`` (place-a0-5 plus the coefficient tiles with their
+macro pins driven from flops) on the same outline and flow. Synthesis gave
+296,927 cells, global placement took 41 minutes on 8 threads, and the gates
+and the floorplan check passed::
+
+    Placed timing at ss: setup WNS 11.0 ps, TNS 0.0 ps, hold WNS 12.8 ps
+    Placed timing at ff: setup WNS 263.6 ps, TNS 0.0 ps, hold WNS -14.3 ps
+    Placement gates: constraints, placement, macros and supplies clean
+    PASS utilization: 47.3% (40629 um2 of cells in 85874 um2 free), limit 50 +- 5%
+    PASS SLVT share: 21.6% of 290555 cells (L 65838, R 161918, SL 62799), limit 32%
+    check_floorplan: 18 passed, 0 failed
+
+Every endpoint meets setup at SS in the placement estimate, with ideal
+clocks and before setup repair. The egress queue paths that failed by
+-139.6 ps in place-a0-5 met here with the same egress RTL, so about 150 ps
+of that figure was placement variation, and the margin is thin. The
+registered queue head of ``28bddf0`` removes that path and is not placed
+yet. Hold at FF (-14.3 ps with ideal clocks) is left to the hold repair
+after the clock tree. The worst paths of this run were not read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - place-a0-4
+     - place-a0-5
+     - place-a0-6
+   * - RTL
+     - c350182
+     - 42147f5
+     - f75e6b5
+   * - Setup WNS at SS
+     - -364.9 ps
+     - -139.6 ps
+     - +11.0 ps
+   * - Setup TNS at SS
+     - -500.3 ns
+     - -4.8 ns
+     - 0
+   * - Hold WNS at FF (ideal clocks)
+     - -12.3 ps
+     - -11.8 ps
+     - -14.3 ps
+   * - Utilization
+     - 50.3% (403.2 x 252 um)
+     - 47.3%
+     - 47.3%
+   * - SLVT share
+     - 14.1%
+     - 22.2%
+     - 21.6%
