@@ -32,7 +32,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=$(NUM_CORES) \
   "DONT_USE_CELLS=$(DONT_USE)"
 
-.PHONY: synth floorplan place early check check-selftest test signoff-ci picture clean reset-sim reset-sim-selftest
+.PHONY: synth floorplan place early check check-selftest test signoff-ci picture clean reset-sim reset-sim-selftest scan-sim scan-sim-selftest
 
 synth:
 	@mkdir -p $(BUILD)
@@ -81,6 +81,7 @@ test: signoff-ci reset-sim reset-sim-selftest
 	$(MAKE) early VARIANT=$(CI_VARIANT)
 	$(MAKE) check-selftest VARIANT=$(CI_VARIANT)
 	$(MAKE) check VARIANT=$(CI_VARIANT)
+	$(MAKE) scan-sim VARIANT=$(CI_VARIANT)
 
 picture: $(PLACED)
 	SOURCE_ODB=$(PLACED) IMAGE=$(BUILD)/$(VARIANT)_placed.png QT_QPA_PLATFORM=offscreen \
@@ -113,6 +114,39 @@ reset-sim-selftest:
 	  echo "reset-sim-selftest: PASS, the bench rejected the missing res_ready reset"; \
 	else \
 	  echo "reset-sim-selftest: FAIL, the bench did not reject the missing res_ready reset"; exit 1; \
+	fi
+
+# Scan shift simulation of the netlist of a stitched database, by default the placed one
+SCAN_ODB ?= $(PLACED)
+SCAN_DIR = $(BUILD)/scan
+SCAN_NETLIST = $(SCAN_DIR)/$(basename $(notdir $(SCAN_ODB))).v
+NETLIST ?= $(SCAN_NETLIST)
+SCAN_CHAIN_LIST ?= $(RESULTS)/scan_chains.txt
+SCAN_BROKEN_CHAIN ?= 5
+
+$(SCAN_NETLIST): $(SCAN_ODB)
+	@mkdir -p $(SCAN_DIR)
+	SOURCE_ODB=$(SCAN_ODB) TARGET_NETLIST=$@ $(OPENROAD) -no_splash -exit -threads 1 scripts/write_netlist.tcl
+
+scan-sim: $(NETLIST)
+	NETLIST=$(NETLIST) CHAINS=$(SCAN_CHAIN_LIST) WORK=$(SCAN_DIR)/sim FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh
+
+# Swap the SI nets of two neighbouring flops of one chain in a copy of the netlist. The simulation must then
+# fail on that chain and pass on every other.
+scan-sim-selftest: $(NETLIST)
+	python3 scripts/scan_break.py --netlist $(NETLIST) --chain $(SCAN_BROKEN_CHAIN) --out $(SCAN_DIR)/broken.v
+	@status=0; \
+	NETLIST=$(SCAN_DIR)/broken.v CHAINS=$(SCAN_CHAIN_LIST) WORK=$(SCAN_DIR)/selftest FLOW_HOME=$(FLOW_HOME) \
+	  scripts/scan_shift.sh > $(SCAN_DIR)/selftest.log 2>&1 || status=$$?; \
+	cat $(SCAN_DIR)/selftest.log; \
+	chains=$$(awk 'NF >= 2' $(SCAN_CHAIN_LIST) | wc -l); \
+	failed=$$(grep -c "^FAIL chain" $(SCAN_DIR)/selftest.log); \
+	passed=$$(grep -c "^PASS chain" $(SCAN_DIR)/selftest.log); \
+	if [ $$status -ne 0 ] && [ $$failed -eq 1 ] && [ $$passed -eq $$((chains - 1)) ] && \
+	  grep -q "^FAIL chain $(SCAN_BROKEN_CHAIN):" $(SCAN_DIR)/selftest.log; then \
+	  echo "scan-sim-selftest: PASS, the simulation failed on chain $(SCAN_BROKEN_CHAIN) alone"; \
+	else \
+	  echo "scan-sim-selftest: FAIL, $$failed chains failed and $$passed passed, expected chain $(SCAN_BROKEN_CHAIN) alone to fail"; exit 1; \
 	fi
 
 # Any step of the stock flow, for example make flow-do-2_4_floorplan_pdn

@@ -273,8 +273,15 @@ more than the deepest control pipeline needs to clear.
 Clock gates are instantiated through ``tq_clock_gate``, one for the wide
 registers of each unit that can idle and one for each group of configuration
 registers, with ``scan_en`` as test enable. Every flop but the two in
-``tq_reset_sync`` becomes a scan flop, stitched into 16 chains after
-placement.
+``tq_reset_sync`` becomes a scan flop at the floorplan. After a first,
+rough global placement ``flow/scan_stitch.tcl`` cuts the core into 16
+columns of equal flop count and stitches one chain in each, north in its
+west half and back south in its east half, so both ends lie near the south
+scan pins. The chains differ by one flop at most and invert, since the scan
+flop has only QN. The later placement, buffering and hold repair see the
+chains. ``make scan-sim`` shifts a pseudo-random burst through every chain
+of the placed netlist in Icarus at 10 ns and checks it at each
+``scan_out``, true or inverted as the chain length predicts.
 
 Port budgets count from the mean clock arrival at the registers: 400 ps for
 the residual port, 500 ps for reconstructed luma and for levels, each ready

@@ -76,6 +76,7 @@ export GPL_TIMING_DRIVEN ?= 1
 # The routability mode inflated cells by 0.04% an iteration and did not converge in 14 iterations, so
 # congestion is judged at global routing instead.
 export GPL_ROUTABILITY_DRIVEN ?= 0
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_gates.tcl
 export ASYNC_INPUTS = rst_n
 export SKIP_REPORT_METRICS ?= 1
@@ -89,4 +90,4 @@ export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/layer_rc.tcl
 # Vt mix and scan
 export SLVT_LIMIT_PCT = 32
 export SCAN_CHAINS = 16
-export SCAN_STITCH_STAGE =
+export SCAN_STITCH_STAGE = place

@@ -120,3 +120,13 @@ that figure.
      - \-
      - 40,629
      - ``place-a0.rst``
+   * - ci-6
+     - 42147f5, scan stitching
+     - detailed placement without timing-driven mode (CI variant), 16 chains stitched, gates clean
+     - -1,146.5
+     - -4,424.2
+     - -12.0
+     - \-
+     - \-
+     - 42,193
+     - ``place-a0.rst``

@@ -323,3 +323,34 @@ after the clock tree. The worst paths of this run were not read.
      - 14.1%
      - 22.2%
      - 21.6%
+
+CI placement with scan chains (run ci-6)
+----------------------------------------
+
+The placement of ci-5 repeated with ``flow/scan_stitch.tcl`` as the hook
+after the skip-io placement. ORFS skips that placement when every pin is
+placed, which the floorplan does, so the hook runs it first (3.5 minutes)
+and then stitches::
+
+    Scan stitch: 34729 scan flops in 16 chains
+    Scan chain  0: 2170 flops, 2.1 um a hop on average
+    ...
+    Scan chain 15: 2171 flops, 1.7 um a hop on average
+
+The gates passed and the floorplan check traced every chain from
+``scan_out[i]`` back to ``scan_in[i]`` through the buffers that repair had
+added::
+
+    PASS utilization: 49.1% (42193 um2 of cells in 85874 um2 free), limit 50 +- 5%
+    PASS scan chains: 16 chains, scan_in[i] to scan_out[i], of 2170 to 2171 flops (spread limit 4), each of the 34729 scan flops on one
+    check_floorplan: 18 passed, 0 failed
+
+The first early sign-off failed its sdc check, since the stitched scan ports
+now carry paths and no ``[[timing.port]]`` entry gave their budget, driver
+and load. ``signoff/tq.toml`` now gives them the residual port's share of
+the period in each mode, and the early run then passed lock, placement,
+exceptions, constrained and sdc. The scan shift simulation passed all 16
+chains (2,171 shift cycles at 10 ns). During development the same check, on
+an earlier database, failed a copy with the SI nets of two flops of chain 5
+swapped, on that chain alone. The timing-driven ``a0`` flow has not run with
+stitching yet, so its effect on placed timing is not known.

@@ -22,6 +22,8 @@ SETTINGS = [
 ]
 ROUTING_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 SYNCHRONIZER_FLOPS = 2
+# Flops by which the longest scan chain may exceed the shortest
+CHAIN_LENGTH_SPREAD = 4
 
 
 def bits(name, width):
@@ -325,66 +327,86 @@ def check_scan(report, block, stage, settings):
 
     stitch_stage = settings["SCAN_STITCH_STAGE"]
     before_scan = stitch_stage not in STAGES or STAGES.index(stage) < STAGES.index(stitch_stage)
-    chains = trace_chains(block, scan)
     expected = int(settings["SCAN_CHAINS"])
-    stitched = len(chains) == expected and sum(chains) == len(scan)
-    if stitched:
-        report.item("scan chains", True, f"{len(chains)} chains of {min(chains)} to {max(chains)} flops")
+    chains, problems = trace_chains(block, expected)
+    lengths = [len(chain) for chain in chains]
+    on_chains = [inst.getName() for chain in chains for inst in chain]
+    repeated = len(on_chains) - len(set(on_chains))
+    missing = {inst.getName() for inst in scan} - set(on_chains)
+    if repeated:
+        problems.append(f"{repeated} flop{'s' if repeated > 1 else ''} on more than one chain")
+    if missing:
+        problems.append(f"{len(missing)} scan flop{'s' if len(missing) > 1 else ''} on no chain, "
+                        f"first {sorted(missing)[0]}")
+    if lengths and max(lengths) - min(lengths) > CHAIN_LENGTH_SPREAD:
+        problems.append(f"lengths {min(lengths)} to {max(lengths)} differ by more than {CHAIN_LENGTH_SPREAD}")
+    if not problems:
+        report.item("scan chains", True,
+                    f"{len(chains)} chains, scan_in[i] to scan_out[i], of {min(lengths)} to {max(lengths)} flops "
+                    f"(spread limit {CHAIN_LENGTH_SPREAD}), each of the {len(scan)} scan flops on one")
     elif before_scan:
         report.item("scan chains", True,
                     f"not stitched, and stage {stage} is before scan stitching "
                     f"({'no stitching step in the flow' if stitch_stage not in STAGES else 'after ' + stitch_stage})")
     else:
-        report.item("scan chains", False,
-                    f"not stitched: {len(chains)} chains holding {sum(chains)} of {len(scan)} scan flops, "
-                    f"expected {expected}")
+        count = f"{len(problems)} problem{'s' if len(problems) > 1 else ''}"
+        report.item("scan chains", False, f"{count}, first {problems[0]}")
 
 
-def trace_chains(block, scan):
-    """Lengths of the chains from scan_in ports to scan_out ports, through buffers and inverters."""
-    by_si = {}
-    for inst in scan:
-        net = inst.findITerm("SI").getNet()
-        if net is not None:
-            by_si.setdefault(net.getName(), []).append(inst)
+def driver_through_buffers(net):
+    """The pin or port that drives a net, seen through buffers and inverters."""
+    seen = set()
+    while net is not None:
+        ports = [bterm for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(ports) + len(drivers) != 1:
+            return None, f"net {net.getName()} has {len(ports) + len(drivers)} drivers"
+        if ports:
+            return ports[0], None
+        inst = drivers[0].getInst()
+        if not re.match(r"(BUF|INV|HB)", inst.getMaster().getName()) or inst.getName() in seen:
+            return drivers[0], None
+        seen.add(inst.getName())
+        inputs = [iterm for iterm in inst.getITerms() if iterm.isInputSignal()]
+        net = inputs[0].getNet() if len(inputs) == 1 else None
+    return None, "an open input on the chain"
 
-    def loads_through_buffers(net, seen):
-        found = []
-        for iterm in net.getITerms():
-            if not iterm.isInputSignal():
-                continue
-            inst = iterm.getInst()
-            name = inst.getMaster().getName()
-            if iterm.getMTerm().getName() == "SI":
-                found.append(inst)
-            elif re.match(r"(BUF|INV|HB)", name) and inst.getName() not in seen:
-                seen.add(inst.getName())
-                for out in inst.getITerms():
-                    if out.isOutputSignal() and out.getNet() is not None:
-                        found += loads_through_buffers(out.getNet(), seen)
-        return found
 
+def trace_chains(block, count):
+    """Each chain traced back from scan_out[i] through the SI pins to scan_in[i], and what broke it."""
     chains = []
-    for index in range(64):
-        bterm = block.findBTerm(f"scan_in[{index}]")
-        if bterm is None or bterm.getNet() is None:
-            break
-        length = 0
-        net = bterm.getNet()
-        visited = set()
+    problems = []
+    for index in range(count):
+        chain = []
+        port = block.findBTerm(f"scan_out[{index}]")
+        net = port.getNet() if port is not None else None
+        seen = set()
         while True:
-            heads = [inst for inst in loads_through_buffers(net, set()) if inst.getName() not in visited]
-            if len(heads) != 1:
+            driver, problem = driver_through_buffers(net)
+            if problem:
+                problems.append(f"chain {index}, {len(chain)} flops back from scan_out: {problem}")
                 break
-            flop = heads[0]
-            visited.add(flop.getName())
-            length += 1
-            net = flop.findITerm("QN").getNet()
-            if net is None:
+            if isinstance(driver, odb.dbBTerm):
+                if driver.getName() != f"scan_in[{index}]":
+                    problems.append(f"chain {index} starts at port {driver.getName()}")
                 break
-        if length:
-            chains.append(length)
-    return chains
+            inst = driver.getInst()
+            name = inst.getName()
+            if "reset_sync" in name:
+                problems.append(f"chain {index} ends on the synchronizer flop {name}")
+                break
+            if driver.getMTerm().getName() != "QN" or inst.findITerm("SI") is None:
+                problems.append(f"chain {index}, {len(chain)} flops back from scan_out: driven by {name} "
+                                f"({inst.getMaster().getName()} {driver.getMTerm().getName()})")
+                break
+            if name in seen:
+                problems.append(f"chain {index} loops at {name}")
+                break
+            seen.add(name)
+            chain.append(inst)
+            net = inst.findITerm("SI").getNet()
+        chains.append(chain[::-1])
+    return chains, problems
 
 
 def main():

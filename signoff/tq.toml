@@ -32,7 +32,7 @@ model = ["rtl/models/fakeregfile_128x64.v"]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are inserted by the flow after placement"
+reason = "scan flops are swapped at the floorplan and the chains stitched after the first global placement, by the flow"
 
 # The specification budgets the interfaces in func only. In shift they keep the same share of the
 # 10 ns period, and the clock and reset pins get the interfaces' driver.
@@ -67,3 +67,20 @@ driver = "BUFx4_ASAP7_75t_R"
 [[timing.port]]
 name = "rst_n"
 driver = "BUFx4_ASAP7_75t_R"
+
+# Scan ports are stitched in the flow. They keep the residual port's share of the period in each mode.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
