@@ -350,7 +350,10 @@ now carry paths and no ``[[timing.port]]`` entry gave their budget, driver
 and load. ``signoff/tq.toml`` now gives them the residual port's share of
 the period in each mode, and the early run then passed lock, placement,
 exceptions, constrained and sdc. The scan shift simulation passed all 16
-chains (2,171 shift cycles at 10 ns). During development the same check, on
-an earlier database, failed a copy with the SI nets of two flops of chain 5
-swapped, on that chain alone. The timing-driven ``a0`` flow has not run with
+chains (2,171 shift cycles at 10 ns). Its self-test (``make
+scan-sim-selftest``) swaps the SI nets of two flops of chain 5 in a copy of
+this netlist, and the simulation failed that chain alone::
+
+    FAIL chain 5: 2171 flops, 31 of 64 bits wrong, the pattern comes out true after 2170 cycles
+    scan-sim-selftest: PASS, the simulation failed on chain 5 alone The timing-driven ``a0`` flow has not run with
 stitching yet, so its effect on placed timing is not known.
