@@ -32,7 +32,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=$(NUM_CORES) \
   "DONT_USE_CELLS=$(DONT_USE)"
 
-.PHONY: synth floorplan place early check check-selftest test signoff-ci picture clean reset-sim reset-sim-selftest scan-sim scan-sim-selftest
+.PHONY: synth floorplan place cts route finish early check check-selftest test signoff-ci signoff picture clean \
+  reset-sim reset-sim-selftest scan-sim scan-sim-selftest
 
 synth:
 	@mkdir -p $(BUILD)
@@ -46,12 +47,26 @@ place: floorplan
 	$(ORFS) place
 	@$(ORFS) elapsed
 
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+finish: route
+	$(ORFS) finish
+
+FINAL = $(RESULTS)/6_final.odb
+
 early: $(PLACED)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED) --out $(BUILD)/signoff-early
 
-check: $(PLACED)
+CHECK_ODB ?= $(PLACED)
+CHECK_STAGE ?= place
+
+check: $(CHECK_ODB)
 	$(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py \
-	  --odb $(PLACED) --config flow/config.mk --stage place
+	  --odb $(CHECK_ODB) --config flow/config.mk --stage $(CHECK_STAGE)
 
 # Flip one CCP macro in a scratch copy of the placed design, which the check must reject.
 check-selftest: $(PLACED)
@@ -82,6 +97,21 @@ test: signoff-ci reset-sim reset-sim-selftest
 	$(MAKE) check-selftest VARIANT=$(CI_VARIANT)
 	$(MAKE) check VARIANT=$(CI_VARIANT)
 	$(MAKE) scan-sim VARIANT=$(CI_VARIANT)
+
+# Rebuild A0 to GDS, then run the sign-off command and the project's own scripts on it. Every step runs,
+# and the target fails if any of them failed.
+signoff:
+	$(ORFS) finish
+	@failed=""; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) || failed="$$failed signoff"; \
+	$(MAKE) check CHECK_ODB=$(FINAL) CHECK_STAGE=final || failed="$$failed check"; \
+	$(MAKE) check-selftest || failed="$$failed check-selftest"; \
+	$(MAKE) scan-sim SCAN_ODB=$(FINAL) || failed="$$failed scan-sim"; \
+	$(MAKE) scan-sim-selftest SCAN_ODB=$(FINAL) || failed="$$failed scan-sim-selftest"; \
+	$(MAKE) reset-sim || failed="$$failed reset-sim"; \
+	$(MAKE) reset-sim-selftest || failed="$$failed reset-sim-selftest"; \
+	if [ -n "$$failed" ]; then echo "make signoff: FAIL in$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
 
 picture: $(PLACED)
 	SOURCE_ODB=$(PLACED) IMAGE=$(BUILD)/$(VARIANT)_placed.png QT_QPA_PLATFORM=offscreen \

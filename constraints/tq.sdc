@@ -1,6 +1,6 @@
 # Cardona-TQ constraints
 
-# Mode, func unless a mode file names another
+# Mode, func unless a mode file names another (func, shift or flow)
 if {![info exists tq_mode]} {
   set tq_mode func
 }
@@ -24,10 +24,13 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # Test controls
-# Scan enable is held at its mode's value: low in func, high in shift.
-set_case_analysis $shift [get_ports scan_en]
-# Test mode is held at its mode's value. High in shift, where it also bypasses the reset synchronizer.
-set_case_analysis $shift [get_ports test_mode]
+# Scan enable and test mode are held at their mode's value: low in func, high in shift, where test mode
+# also bypasses the reset synchronizer. The flow's own mode leaves both free at the func period, so that
+# the scan enable net is buffered and the shift paths get hold repair.
+if {$tq_mode ne "flow"} {
+  set_case_analysis $shift [get_ports scan_en]
+  set_case_analysis $shift [get_ports test_mode]
+}
 
 # Boundary drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -67,6 +70,13 @@ set_input_delay {*}$outside -max $scan_budget [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# Test controls in the flow's mode
+# In the sign-off modes both are constant. Here they get an input delay of zero, so that their setup paths
+# (never exercised at speed) do not drive repair and their hold paths are repaired.
+if {$tq_mode eq "flow"} {
+  set_input_delay {*}$outside 0 [get_ports {scan_en test_mode}]
+}
 
 # Reset
 # rst_n is asserted asynchronously and clears the two flops of tq_reset_sync (in shift it also passes the

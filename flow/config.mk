@@ -15,7 +15,7 @@ export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(RTL_FILES))
 ifneq ($(strip $(LANES)),)
 export VERILOG_TOP_PARAMS = LANES $(LANES)
 endif
-export SDC_FILE = $(PROJECT_DIR)/constraints/tq.sdc
+export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
 export TQ_SDC = $(SDC_FILE)
 
 export CORNER = WC
@@ -83,6 +83,8 @@ export SKIP_REPORT_METRICS ?= 1
 
 # Clock tree and routing
 export MAX_ROUTING_LAYER = M7
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/pre_cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/layer_rc.tcl
