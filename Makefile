@@ -6,7 +6,7 @@ VARIANT ?= a0
 BUILD ?= build
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG ?= signoff/tq.toml
-SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
 OPENROAD ?= openroad
 
 # ABC hangs where TERM is unset or dumb, or TMPDIR is long

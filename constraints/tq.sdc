@@ -1,8 +1,16 @@
 # Cardona-TQ constraints
 
-# Mode, func unless a mode file names another (func, shift or flow)
+# Mode, func unless a mode file or the flow names another (func, shift or flow)
+# The flow copies this file into its results folder, so it names its mode in TQ_SDC_MODE.
 if {![info exists tq_mode]} {
-  set tq_mode func
+  if {[info exists ::env(TQ_SDC_MODE)]} {
+    set tq_mode $::env(TQ_SDC_MODE)
+  } else {
+    set tq_mode func
+  }
+}
+if {$tq_mode ni {func shift flow}} {
+  error "tq.sdc: unknown mode $tq_mode"
 }
 set shift [expr {$tq_mode eq "shift"}]
 

@@ -15,7 +15,9 @@ export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(RTL_FILES))
 ifneq ($(strip $(LANES)),)
 export VERILOG_TOP_PARAMS = LANES $(LANES)
 endif
-export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
+export SDC_FILE = $(PROJECT_DIR)/constraints/tq.sdc
+# The flow times its own mode, with the test controls free
+export TQ_SDC_MODE = flow
 export TQ_SDC = $(SDC_FILE)
 
 export CORNER = WC

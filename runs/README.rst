@@ -130,3 +130,43 @@ that figure.
      - \-
      - 42,193
      - ``place-a0.rst``
+   * - place-a0-7
+     - ab15e55
+     - detailed placement, 16 chains stitched, gates clean
+     - -70.4
+     - -1.9
+     - -14.1
+     - \-
+     - \-
+     - 40,969
+     - ``place-a0.rst``
+   * - cts-ci-6a to 6c
+     - 2dccb5c hooks, trials
+     - clock tree on the ci-6 placement, no repair
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``route-a0.rst``
+   * - grt-ci-6
+     - cts-ci-6a
+     - global routing, stopped in iteration 18
+     - \-
+     - \-
+     - \-
+     - 2 tiles at iteration 15
+     - \-
+     - \-
+     - ``route-a0.rst``
+   * - cts-a0-7
+     - 2dccb5c
+     - clock tree and repair at SS and FF
+     - +0.1
+     - 0
+     - -103.0 (SS), -93.6 (FF)
+     - \-
+     - \-
+     - 43,746
+     - ``route-a0.rst``

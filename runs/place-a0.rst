@@ -355,5 +355,48 @@ scan-sim-selftest``) swaps the SI nets of two flops of chain 5 in a copy of
 this netlist, and the simulation failed that chain alone::
 
     FAIL chain 5: 2171 flops, 31 of 64 bits wrong, the pattern comes out true after 2170 cycles
-    scan-sim-selftest: PASS, the simulation failed on chain 5 alone The timing-driven ``a0`` flow has not run with
-stitching yet, so its effect on placed timing is not known.
+    scan-sim-selftest: PASS, the simulation failed on chain 5 alone
+
+The timing-driven ``a0`` flow had not run with stitching at this point, so
+its effect on placed timing was not known (see place-a0-7).
+
+Run place-a0-7
+--------------
+
+The first timing-driven placement with scan stitching, on the RTL of
+``28bddf0`` (egress queue head registered) and the flow of ``ab15e55``. The
+placement used the func constraints, in which scan enable is held low, so
+the scan enable net was left unbuffered here (see cts-a0-7). Global placement
+took 38 minutes, resizing 10 and detailed placement with the gates 18::
+
+    Placed timing at ss: setup WNS -70.4 ps, TNS -1912.4 ps, hold WNS 15.5 ps
+    Placed timing at ff: setup WNS 215.7 ps, TNS 0.0 ps, hold WNS -14.1 ps
+    Placement gates: constraints, placement, macros and supplies clean
+
+The floorplan check passed all 18 items, with chains of 2,194 to 2,195
+flops::
+
+    PASS utilization: 47.7% (40969 um2 of cells in 85874 um2 free), limit 50 +- 5%
+    PASS SLVT share: 21.5% of 293717 cells (L 68684, R 161829, SL 63204), limit 32%
+    check_floorplan: 18 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at SS after placement
+     - place-a0-6
+     - place-a0-7
+   * - Setup WNS (ps)
+     - +11.0
+     - -70.4
+   * - Setup TNS (ns)
+     - 0
+     - -1.9
+   * - Utilization
+     - 47.3%
+     - 47.7%
+
+The worst placed paths of this run were not read, so the cause of the 81 ps
+between the two runs is not known. The setup repair after the clock tree
+cleared them with 19 buffers and 166 resized cells (cts-a0-7).
+

@@ -1,0 +1,104 @@
+A0 clock tree and routing
+=========================
+
+Trials on the CI placement
+--------------------------
+
+The clock tree hooks were first tried on the placed database of run ci-6
+(CI variant, without timing-driven placement, so its setup slack says
+nothing). Each trial built the tree with ``POST_CTS_REPAIR = 0`` and was
+then timed at SS and FF with placement parasitics. The clock arrivals below
+are at SS, grouped by the net that feeds each register's clock pin.
+
+**cts-ci-6a.** The SRAM clock pins were taken off ``clk`` before the tree
+and then put straight on the leaf net whose driver lay closest. The
+register groups came out within 500 to 660 ps, but the macros were clocked
+late, since a leaf driver could be 99 um from the pin::
+
+    post_cts: u_ccp/u_ccp_ram0/u_macro/clk on clknet_leaf_53_clk_regs (driver 98.6 um away)
+    ...
+    -699.08 target latency u_ccp/u_ccp_ram0/u_macro/clk ^
+
+Of 5,714 hold misses, 876 were on the inputs of one tile macro, at -177 ps.
+
+**cts-ci-6b.** The same with ``-balance_levels``. The tree was the same,
+level for level (``Path depth 7 - 8`` on ``clk_regs`` in both), so the
+option is not used.
+
+**cts-ci-6c.** Each macro clock pin now gets a BUFx12 of its own beside it,
+fed from the net above the leaf whose nearest sink lies closest to the pin.
+The macros were then clocked at 576 to 623 ps, with one at 684 ps, against
+flop groups at 529 to 588 ps.
+
+**grt-ci-6.** Global routing of cts-ci-6a. Pin access took 32 minutes on
+six threads. Global routing then reported the scan enable net unbuffered::
+
+    [WARNING GRT-0281] Net scan_en has a large fanout of 34749 terminals.
+
+The flow's constraints had held scan enable low by case analysis, so no
+repair step had buffered it, and no shift path had had hold repair. The
+overflow fell from 1,649 congested tiles (iteration 5) to 150 (iteration 10) and 2 (iteration 15),
+and iteration 18 then ran for 45 minutes without ending, so the run was
+stopped. The flow now times the constraints in a mode of their own (``TQ_SDC_MODE = flow``), which leaves scan
+enable and test mode free with an input delay of zero, and ``post_cts.tcl``
+removes any case analysis left from earlier constraints before it reads them
+again.
+
+Run cts-a0-7
+------------
+
+The clock tree on the placed database of place-a0-7, with the hooks of
+``2dccb5c``. The run read the flow constraints before the input delay of
+zero on scan enable and test mode was added to them, so those two ports
+carried no timing in this run. The tree took 2 minutes, repair_design 9 and
+repair_timing 13 on 14 threads::
+
+    [INFO RSZ-0038] Inserted 1706 buffers in 5 nets.
+    [INFO RSZ-0094] Found 2029 endpoints with setup violations.
+        final |  4 | 166 | 19 | 3 | 5 | +0.0% | 0.099 | 0.0 | 0.0 | 0 | u_config/u_gate_gt1.u_icg/ENA
+    [INFO RSZ-0046] Found 9155 endpoints with hold violations.
+        final |  6 | 14980 | 0 | +1.9% | -104.712 | -5469.301 | u_tiles/capture1[241]$_DFF_P_/SI
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+Timed afterwards with placement parasitics and M5 clock wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup WNS (ps)
+     - Setup TNS (ns)
+     - Hold WNS (ps)
+   * - SS
+     - +0.1
+     - 0
+     - -103.0
+   * - FF
+     - +156.2
+     - 0
+     - -93.6
+
+Utilization rose from 47.7% to 50.9% (43,746 um² of cells, 14,980 of them
+hold buffers). The 238 endpoints that still miss hold are shift paths into
+``u_tiles/capture1``. Its gated tree is about 140 ps later than the others
+(SS arrivals of 635 to 722 ps, mean 682, against means of 532 to 585 ps for
+every other group), and its sinks lie further apart (average sink wire of
+143 um, against 86 um for ``capture_clk0`` with the same number of flops)::
+
+    Startpoint: u_tiles/capture0[157]$_DFF_P_
+    Endpoint: u_tiles/capture1[241]$_DFF_P_
+     466.4  466.4   clock network delay (propagated)
+     721.3  721.3   clock network delay (propagated)
+    -103.0   slack (VIOLATED)
+
+The fix is for the next run: the capture1 registers need a tighter region, or
+the tree a lower latency for that gate, ahead of more hold buffers.
+
+Run grt-a0-7
+------------
+
+Global routing of cts-a0-7 on 14 threads. Pin access took 16 minutes. At
+the fifth extra iteration 1,381 tiles were congested, all in horizontal
+demand and all in the southeast, between x = 300 and 400 um and below
+y = 100 um, which is the coefficient tile region. The state of the run when
+work stopped is in the table in ``README.rst``.
