@@ -351,7 +351,7 @@ RTL freeze
 The RTL is frozen at its content of commit 28bddf0. At freeze the seven runs
 of the testbench cover 99.88% of the lines and 99.06% of the branches
 (``signoff run --only coverage``, no exclusions), and CI checks coverage from
-then on. The frozen RTL keeps one known miss: it synthesizes to 271,320
+then on. The frozen RTL keeps one known miss: it synthesizes to 272,060
 cells, against the specification's ceiling of 150,000 (pending row
 ``tq:size:cells``). Any later change to the RTL is made as an ECO on the
 frozen design, with its patch in ``eco/``.

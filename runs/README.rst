@@ -170,3 +170,13 @@ that figure.
      - \-
      - 43,746
      - ``route-a0.rst``
+   * - grt-a0-7
+     - 2dccb5c
+     - global routing (repair with its parasitics not finished when recorded)
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - ``route-a0.rst``

@@ -94,11 +94,57 @@ every other group), and its sinks lie further apart (average sink wire of
 The fix is for the next run: the capture1 registers need a tighter region, or
 the tree a lower latency for that gate, ahead of more hold buffers.
 
+Outline for 50% utilization
+---------------------------
+
+Utilization is the standard-cell area over the core less the macros and the
+keep-out. At 1.6:1 with a height of H, a core margin of 1.08 um, macros of
+13,592 um² and a keep-out of H/4 on a side, the free area is::
+
+    free(H) = (1.6 H - 2.16) (H - 2.16) - 13592 - (H/4 - 1.08)^2
+
+The latest cell area is that of cts-a0-7, 43,746 um², which gives 50% at
+H = 258.1 um, an outline of 412.9 x 258.1 um (106,560 um²), against the
+present 409.6 x 256 um. Routing repair will add to the area, so this outline
+is to be computed again from the routed database before the floorplan takes
+it.
+
 Run grt-a0-7
 ------------
 
-Global routing of cts-a0-7 on 14 threads. Pin access took 16 minutes. At
-the fifth extra iteration 1,381 tiles were congested, all in horizontal
-demand and all in the southeast, between x = 300 and 400 um and below
-y = 100 um, which is the coefficient tile region. The state of the run when
-work stopped is in the table in ``README.rst``.
+Global routing of cts-a0-7 on 14 threads, with the stock layer adjustment of
+0.25 on M2 to M7. Pin access took 16 minutes and the router 28. Overflow
+was left after the first pass, all of it horizontal and in the southeast
+between x = 300 and 400 um and below y = 100 um, which is the coefficient
+tile region. The extra iterations cleared it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extra iteration
+     - 5
+     - 10
+     - 15
+     - 18
+   * - Congested tiles
+     - 1,381
+     - 105
+     - 2
+     - 0
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             2172388       1104370           50.84%             0 /  0 /  0
+    M3             3015517       1132950           37.57%             0 /  0 /  0
+    M4             2316402        830174           35.84%             0 /  0 /  0
+    M5             2369001        273886           11.56%             0 /  0 /  0
+    M6             1611613        314020           19.48%             0 /  0 /  0
+    M7             1855833         42188            2.27%             0 /  0 /  0
+    Total         13340754       3697588           27.72%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 2674976 um
+
+M2 carries half of its capacity and M7 almost nothing, so the next runs can
+move demand upward with a higher adjustment on M2 and a lower one on M5 to
+M7. The repair with global-route parasitics that follows in the same stage
+was still running when this record was written.
