@@ -180,3 +180,13 @@ that figure.
      - \-
      - \-
      - ``route-a0.rst``
+   * - ci-7
+     - be1cf99
+     - detailed placement of the CI variant with the flow's own SDC mode, gates clean
+     - -1,680.1
+     - -24,308.2
+     - -12.3
+     - \-
+     - \-
+     - \-
+     - ``route-a0.rst``

@@ -148,3 +148,18 @@ M2 carries half of its capacity and M7 almost nothing, so the next runs can
 move demand upward with a higher adjustment on M2 and a lower one on M5 to
 M7. The repair with global-route parasitics that follows in the same stage
 was still running when this record was written.
+
+Run ci-7
+--------
+
+The CI variant placed from a fresh synthesis with the flow's own SDC mode
+(``TQ_SDC_MODE = flow``), to see that the placement gates accept the test
+controls as free inputs::
+
+    Placed timing at ss: setup WNS -1680.1 ps, TNS -24308241.4 ps, hold WNS 12.3 ps
+    Placed timing at ff: setup WNS -717.6 ps, TNS -4481641.1 ps, hold WNS -12.3 ps
+    Placement gates: constraints, placement, macros and supplies clean
+
+The CI variant places without the timing-driven mode, so its setup slack is
+not a measure of the design. The early sign-off, the floorplan check and the
+scan shift simulation of this run had not finished when it was recorded.
