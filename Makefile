@@ -32,7 +32,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=$(NUM_CORES) \
   "DONT_USE_CELLS=$(DONT_USE)"
 
-.PHONY: synth floorplan place cts route finish early check check-selftest test signoff-ci signoff picture clean \
+.PHONY: synth floorplan place cts route finish early check check-selftest test test-rtl test-layout signoff-ci signoff picture clean \
   reset-sim reset-sim-selftest scan-sim scan-sim-selftest
 
 synth:
@@ -91,12 +91,18 @@ signoff-ci:
 # The gates, the early sign-off and the floorplan check then judge the same netlist, floorplan and constraints.
 CI_VARIANT ?= ci
 
-test: signoff-ci reset-sim reset-sim-selftest
-	$(MAKE) place VARIANT=$(CI_VARIANT) GPL_TIMING_DRIVEN=0
-	$(MAKE) early VARIANT=$(CI_VARIANT)
-	$(MAKE) check-selftest VARIANT=$(CI_VARIANT)
-	$(MAKE) check VARIANT=$(CI_VARIANT)
-	$(MAKE) scan-sim VARIANT=$(CI_VARIANT)
+# The sign-off checks on the RTL run beside synthesis and placement, which use one core for most of their time.
+test:
+	$(MAKE) -j2 test-rtl test-layout
+
+test-rtl: signoff-ci reset-sim reset-sim-selftest
+
+test-layout:
+	$(MAKE) -j1 place VARIANT=$(CI_VARIANT) GPL_TIMING_DRIVEN=0
+	$(MAKE) -j1 early VARIANT=$(CI_VARIANT)
+	$(MAKE) -j1 check-selftest VARIANT=$(CI_VARIANT)
+	$(MAKE) -j1 check VARIANT=$(CI_VARIANT)
+	$(MAKE) -j1 scan-sim VARIANT=$(CI_VARIANT)
 
 # Rebuild A0 to GDS, then run the sign-off command and the project's own scripts on it. Every step runs,
 # and the target fails if any of them failed.
@@ -113,8 +119,12 @@ signoff:
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
-picture: $(PLACED)
-	SOURCE_ODB=$(PLACED) IMAGE=$(BUILD)/$(VARIANT)_placed.png QT_QPA_PLATFORM=offscreen \
+PICTURE_ODB ?= $(PLACED)
+PICTURE_NAME ?= placed
+PICTURE_ROUTED ?= 0
+
+picture: $(PICTURE_ODB)
+	PICTURE_ROUTED=$(PICTURE_ROUTED) SOURCE_ODB=$(PICTURE_ODB) IMAGE=$(BUILD)/$(VARIANT)_$(PICTURE_NAME).png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -exit scripts/picture.tcl
 
 # Four-state reset check on the RTL file list of design.json

@@ -91,6 +91,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/layer_rc.tcl
 
+# Repair after global routing stopped with DPL-0036 on four of its 821 wire buffers (run grt-a0-7), after
+# 26 minutes, so that repair moves to the scripted ECO on the routed database.
+export SKIP_INCREMENTAL_REPAIR ?= 1
+
+# Bound detailed routing, since each antenna round reruns it over 300,000 cells
+export DETAILED_ROUTE_END_ITERATION ?= 30
+export MAX_REPAIR_ANTENNAS_ITER_DRT ?= 2
+
 # Vt mix and scan
 export SLVT_LIMIT_PCT = 32
 export SCAN_CHAINS = 16

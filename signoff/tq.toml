@@ -2,6 +2,8 @@
 include = "signoff/tq.limits.toml"
 name = "tq-$variant"
 design = "design.json"
+# The netlist holds about 300,000 cells, six times the planned instance count
+patience = 6
 
 [vars]
 variant = "a0"
