@@ -172,7 +172,7 @@ that figure.
      - ``route-a0.rst``
    * - grt-a0-7
      - 2dccb5c
-     - global routing (repair with its parasitics not finished when recorded)
+     - global routing; its repair then stopped with DPL-0036 on four new buffers
      - \-
      - \-
      - \-
@@ -188,5 +188,25 @@ that figure.
      - -12.3
      - \-
      - \-
+     - \-
+     - ``route-a0.rst``
+   * - grt-a0-8
+     - 5f7288d
+     - global routing without the repair after it
+     - -372.3 (global-route parasitics, flow's figure)
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - ``route-a0.rst``
+   * - drt-a0-8
+     - 5f7288d
+     - detailed routing, first iteration; stopped in the second (OOM-killed on 14 threads before)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 96,048
      - \-
      - ``route-a0.rst``

@@ -147,7 +147,36 @@ tile region. The extra iterations cleared it:
 M2 carries half of its capacity and M7 almost nothing, so the next runs can
 move demand upward with a higher adjustment on M2 and a lower one on M5 to
 M7. The repair with global-route parasitics that follows in the same stage
-was still running when this record was written.
+then buffered 448 nets for slew in 26 minutes, and the detailed placement
+after it could not place four of the new buffers, so the stage ended
+without a database after 72 minutes::
+
+    [INFO RSZ-0038] Inserted 821 buffers in 448 nets.
+    Took 1581 seconds: repair_design -verbose
+    [INFO DPL-0034] Detailed placement failed on the following 4 instances:
+    [INFO DPL-0035]  u_ccp/wire66546
+    [ERROR DPL-0036] Detailed placement failed.
+
+The flow now skips that repair (``SKIP_INCREMENTAL_REPAIR = 1``), and the
+slew and hold misses go to a repair on the routed database instead.
+
+Run grt-a0-8
+------------
+
+Global routing of cts-a0-7 again, from the commit ``5f7288d`` settings
+(repair skipped). Pin access, routing and the 18 extra iterations repeated
+grt-a0-7 exactly (2,674,976 um of wire, no overflow), and the stage took
+46 minutes on 14 threads. No antenna violation was found on the global
+routes, and the platform has no diode cell in any case::
+
+    [WARNING GRT-0246] No diode with LEF class CORE ANTENNACELL found.
+    [INFO ANT-0002] Found 0 net violations.
+    [INFO FLW-0009] Clock clk slack -372.261
+
+The last line is the flow's own figure with global-route parasitics at SS,
+before any repair at this stage. It is the first timing of the design with
+routed wire lengths, and the slew misses that the skipped repair would have
+buffered are part of it.
 
 Run ci-7
 --------
@@ -163,3 +192,52 @@ controls as free inputs::
 The CI variant places without the timing-driven mode, so its setup slack is
 not a measure of the design. The early sign-off, the floorplan check and the
 scan shift simulation of this run had not finished when it was recorded.
+
+Run drt-a0-8
+------------
+
+Detailed routing of grt-a0-8 with the stock router settings, bounded at 30
+iterations. The first attempt on 14 threads was stopped by the kernel's
+out-of-memory killer 31 minutes into the first iteration, at 48.9 GB of
+resident memory on a 47 GB machine::
+
+    Out of memory: Killed process 24185 (openroad.bin) total-vm:50083364kB, anon-rss:48954436kB
+
+The second attempt on 8 threads followed the same curve (28 GB at 10%, 42
+GB at 20% of the first iteration), so the router's memory follows the design
+and not the thread count. A swap file of 32 GB, and later 24 GB more, was
+added to the machine by hand, and the run went on through it. The first
+iteration took 1 hour 58 minutes, with up to 18 GB in swap::
+
+    [INFO DRT-0199]   Number of violations = 96048.
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Metal Spacing      412      0   2396      0   4620      0    724      0     68      0     83      0      3
+    Recheck             84      0  16599      0   9990      0   1998      0    652      0    302      0     90
+    Short                0      5  10152    297   1692     36    910     27    188     23    307     65    130
+    eolKeepOut           0      0  30102      0   3587      0   1920      0     99      0     46      0     34
+    [INFO DRT-0267] cpu time = 14:08:13, elapsed time = 01:58:20, memory = 45093.49 (MB), peak = 47781.92 (MB)
+    Total wire length = 2159770 um.
+
+Two thirds of the violations are on M2 (30,102 end-of-line keep-outs and
+10,152 shorts), the layer that global routing had filled to 51%. M7 carries
+24 mm of the 2,160 mm of wire. The next global route therefore reserves
+more of M2 and less of M5 to M7, so that demand moves up before the
+detailed router sees it.
+
+The second iteration then took 11 minutes for each tenth of the die with
+all 96,048 violations still open, close to two hours for the iteration, so
+the run was stopped ten minutes in. At that rate the 30 iterations would not
+end in a working day.
+
+Run drt-a0-8b
+-------------
+
+To reach a GDS and a first full sign-off run, the router was run again for
+its first iteration only, on 14 threads and without the antenna repair after
+it (the platform has no diode cell, and each repair round reruns the
+router)::
+
+    make flow-do-5_2_route NUM_CORES=14 DETAILED_ROUTE_END_ITERATION=1 SKIP_ANTENNA_REPAIR_POST_DRT=1
+
+Its database keeps the violations of the first iteration, so the routing,
+antenna, DRC and LVS checks of sign-off are expected to fail on it.
