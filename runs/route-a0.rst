@@ -239,5 +239,9 @@ router)::
 
     make flow-do-5_2_route NUM_CORES=14 DETAILED_ROUTE_END_ITERATION=1 SKIP_ANTENNA_REPAIR_POST_DRT=1
 
-Its database keeps the violations of the first iteration, so the routing,
-antenna, DRC and LVS checks of sign-off are expected to fail on it.
+Pin access and track assignment took 21 minutes and the first iteration 68
+minutes, with the same 96,048 violations as drt-a0-8. The router then went
+on into its second iteration, so ``-droute_end_iter 1`` ends after the
+second iteration and not the first. The run was still in that iteration when
+this record was written. Its database will keep the violations, so the
+routing, antenna, DRC and LVS checks of sign-off are expected to fail on it.
