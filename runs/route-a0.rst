@@ -242,6 +242,28 @@ router)::
 Pin access and track assignment took 21 minutes and the first iteration 68
 minutes, with the same 96,048 violations as drt-a0-8. The router then went
 on into its second iteration, so ``-droute_end_iter 1`` ends after the
-second iteration and not the first. The run was still in that iteration when
-this record was written. Its database will keep the violations, so the
+second iteration and not the first. That iteration ran slower, with up to
+32 GB in swap, and brought the open violations down as it went:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Second iteration
+     - 10%
+     - 40%
+     - 60%
+     - 80%
+   * - Open violations
+     - 96,048
+     - 72,093
+     - 52,580
+     - 30,310
+   * - Elapsed (min)
+     - 7
+     - 39
+     - 63
+     - 86
+
+The run was still in that iteration when this record was written, so no
+routed database has been saved yet. Its database will keep the violations, so the
 routing, antenna, DRC and LVS checks of sign-off are expected to fail on it.
