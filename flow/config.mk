@@ -41,6 +41,8 @@ export CORNERS = ss ff
 export SS_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FF_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export HOLD_SLACK_MARGIN ?= 10
+# Delay of one BUFx2_ASAP7_75t_L at FF, for the chains of flow/hold_fix.tcl (11 to 17 ps in run cts-a0-9)
+export HOLD_FIX_STEP_PS ?= 11
 export SETUP_SLACK_MARGIN ?= 0
 
 # Floorplan
@@ -95,9 +97,18 @@ export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/layer_rc.tcl
 # 26 minutes, so that repair moves to the scripted ECO on the routed database.
 export SKIP_INCREMENTAL_REPAIR ?= 1
 
-# Bound detailed routing, since each antenna round reruns it over 300,000 cells
-export DETAILED_ROUTE_END_ITERATION ?= 30
-export MAX_REPAIR_ANTENNAS_ITER_DRT ?= 2
+# Global-route layer adjustments (flow/grt_layers.tcl), from the violations of run drt-a0-8
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_layers.tcl
+export GRT_LAYER_ADJUST ?= M2 0.55 M3 0.4 M4 0.25 M5 0.1 M6 0.1 M7 0.1
+
+# Detailed routing ends after its first iteration (iterations count from 0). At 300,000 cells one
+# iteration takes one to two hours and about 66 GB (run drt-a0-8), so a full route does not fit in a
+# working session; the first pass gives the routed database and GDS for a sign-off run, with the router's
+# violations left open and listed.
+export DETAILED_ROUTE_END_ITERATION ?= 0
+# ASAP7 has no antenna rules, and the platform no diode cell (GRT-0246), so the antenna repair rounds,
+# each of which reruns the router, are skipped.
+export SKIP_ANTENNA_REPAIR_POST_DRT ?= 1
 
 # Vt mix and scan
 export SLVT_LIMIT_PCT = 32

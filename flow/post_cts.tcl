@@ -126,3 +126,8 @@ if {![info exists ::env(POST_CTS_REPAIR)] || $::env(POST_CTS_REPAIR)} {
   repair_timing_helper
   detailed_placement
 }
+
+# Delay chains on the pins that still miss hold (flow/hold_fix.tcl)
+if {![info exists ::env(POST_CTS_REPAIR)] || $::env(POST_CTS_REPAIR)} {
+  source $::env(PROJECT_DIR)/flow/hold_fix.tcl
+}

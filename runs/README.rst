@@ -210,3 +210,33 @@ that figure.
      - 96,048
      - \-
      - ``route-a0.rst``
+   * - place-a0-9
+     - f944377
+     - detailed placement on 14 threads, gates clean (rebuild on a new machine)
+     - -135.1
+     - -8.7
+     - -14.2
+     - \-
+     - \-
+     - \-
+     - ``place-a0.rst``
+   * - cts-a0-9
+     - f944377
+     - clock tree and repair at SS and FF
+     - -0.8
+     - 0
+     - -54.3 (FF), 533 endpoints
+     - \-
+     - \-
+     - 43,377
+     - ``route-a0.rst``
+   * - grt-a0-9
+     - f944377 with ``flow/grt_layers.tcl``
+     - global routing of cts-a0-9 with new layer adjustments
+     - -250.9 (global-route parasitics, flow's figure)
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - ``route-a0.rst``

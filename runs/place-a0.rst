@@ -400,3 +400,25 @@ The worst placed paths of this run were not read, so the cause of the 81 ps
 between the two runs is not known. The setup repair after the clock tree
 cleared them with 19 buffers and 166 resized cells (cts-a0-7).
 
+
+Run place-a0-9
+--------------
+
+A rebuild of A0 from a clean checkout of ``f944377`` on a new machine, with
+the RTL of ``28bddf0`` and 14 threads throughout (earlier runs used 6 to 8
+in global placement, so the two are not the same run). Synthesis took 10
+minutes and gave 297,235 cells; ``signoff run --only size`` counted 272,060
+without buffers and ties, as before. Global placement took 14 minutes,
+resizing 2 and detailed placement with the gates 8::
+
+    Placed timing at ss: setup WNS -135.1 ps, TNS -8724.3 ps, hold WNS 12.5 ps
+    Placed timing at ff: setup WNS 210.5 ps, TNS 0.0 ps, hold WNS -14.2 ps
+    Placement gates: constraints, placement, macros and supplies clean
+
+Setup at SS is 65 ps worse than in place-a0-7; the placed paths were not
+read, and the repair after the clock tree cleared them (cts-a0-9).
+
+While placement ran, ``signoff run --only gatesim`` ran the seven bench runs
+on the synthesized netlist from three random starts and from all ones: all
+28 passed in 333 seconds. The check itself ended in an error, since there
+was no final netlist yet.

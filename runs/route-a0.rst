@@ -267,3 +267,102 @@ second iteration and not the first. That iteration ran slower, with up to
 The run was still in that iteration when this record was written, so no
 routed database has been saved yet. Its database will keep the violations, so the
 routing, antenna, DRC and LVS checks of sign-off are expected to fail on it.
+
+Run cts-a0-9
+------------
+
+The clock tree on place-a0-9, with the hooks of ``f944377`` on 14 threads.
+The stage took 17 minutes. Setup repair met the flow's margin (+0.227 ps at
+its last pass), and hold repair stopped again with RSZ-0064 after 16,247
+buffers::
+
+    final |       3 |   16247 |            0 |    +2.1% | -54.526 | -9486.838 | u_col/u_core/skid_meta[26]$_DFFE_PP_/SI
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+Timed afterwards with placement parasitics and M5 clock wires, the worst
+hold slack was -54.3 ps at FF and setup -0.8 ps at SS, with 533 endpoints
+under zero: 522 scan-in pins, 6 SRAM address pins (up to -25.6 ps, against
+the macro's 50 ps hold time) and 3 ``u_rdoq/best_gap`` registers. The worst
+path is a scan step from a ``u_rdoq`` register to a ``u_col`` register that
+is clocked 112 ps later at FF (arrivals of 257 and 369 ps): the gated trees
+are balanced only coarsely, and repair_timing put three buffers on that
+pin and no more::
+
+    256.8 ^ u_rdoq/g_lane[0].level_h[0]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+    321.1 v u_col/u_core/skid_meta[26]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_L)
+    368.8 ^ u_col/u_core/skid_meta[26]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+    -54.3   slack (VIOLATED)
+
+A trial on this database then gave each pin that still missed hold a chain
+of BUFx2_ASAP7_75t_L, one for each 11 ps it lacked, where its setup slack
+allowed three times that delay, and legalized them. 1,615 buffers on 530
+pins left three pins, the ``u_rdoq/best_gap`` registers, whose setup slack
+(19 to 22 ps) is too small for the delay they lack (18 to 20 ps)::
+
+    worst slack min -10.04
+    worst slack max -0.31
+    hold endpoints after: SI 0 other 3
+
+That step is now ``flow/hold_fix.tcl``, run at the end of
+``post_cts.tcl`` (cts-a0-10).
+
+The floorplan check passed all 18 items on this database::
+
+    PASS utilization: 50.5% (43377 um2 of cells in 85874 um2 free), limit 50 +- 5%
+    PASS SLVT share: 20.4% of 317499 cells (L 74010, R 178561, SL 64928), limit 32%
+    PASS scan chains: 16 chains, scan_in[i] to scan_out[i], of 2194 to 2195 flops (spread limit 4), each of the 35119 scan flops on one
+
+Run grt-a0-9
+------------
+
+Global routing of cts-a0-9 with new layer adjustments, set in
+``PRE_GLOBAL_ROUTE_TCL`` (``flow/grt_layers.tcl``) so that the placer does
+not read them: 0.55 on M2, 0.4 on M3, 0.25 on M4 and 0.1 on M5 to M7, in
+place of the platform's 0.25 on each. They reserve M2 and M3 for pin access,
+where drt-a0-8 left most of its violations, and give the demand room above.
+The run had 7 threads, beside another run for the first 14 minutes. Pin
+access took 14 minutes and routing 10, with overflow cleared in 12 extra
+iterations (18 in grt-a0-8, whose routing took 28 minutes)::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1201355        698430           58.14%             0 /  0 /  0
+    M3             2311155        955147           41.33%             0 /  0 /  0
+    M4             2316402        991265           42.79%             0 /  0 /  0
+    M5             2686830        405484           15.09%             0 /  0 /  0
+    M6             2083128        554360           26.61%             0 /  0 /  0
+    M7             2440439         61281            2.51%             0 /  0 /  0
+    Total         13039309       3665967           28.11%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 2660119 um
+    [INFO FLW-0009] Clock clk slack -250.877
+
+.. list-table::
+   :header-rows: 1
+
+   * - Demand (thousands of tracks)
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+   * - grt-a0-8, platform adjustments
+     - 1,104
+     - 1,133
+     - 830
+     - 274
+     - 314
+     - 42
+   * - grt-a0-9, flow/grt_layers.tcl
+     - 698
+     - 955
+     - 991
+     - 405
+     - 554
+     - 61
+
+M2 carries 37% less and M3 16% less, for 0.6% less wire. The flow's setup
+figure with global-route parasitics is -251 ps, against -372 ps in
+grt-a0-8 (different placements). A run with the platform's adjustments on
+the same database was started beside it and stopped during pin access,
+when the hold step above was found. Whether the detailed router gains is
+judged in drt-a0-10.
