@@ -366,3 +366,42 @@ grt-a0-8 (different placements). A run with the platform's adjustments on
 the same database was started beside it and stopped during pin access,
 when the hold step above was found. Whether the detailed router gains is
 judged in drt-a0-10.
+
+Run cts-a0-10
+-------------
+
+The clock tree on place-a0-9 again, with ``flow/hold_fix.tcl`` at the end of
+``post_cts.tcl`` (commit ``a6e3a57``), on 14 threads. Up to that step the
+run repeated cts-a0-9 exactly (the same 16,247 hold buffers and -54.526 ps
+at the end of repair_timing). The new step then gave the same result as the
+trial, and the stage took 19 minutes::
+
+    hold_fix: u_rdoq/best_gap[0]$_SDFFE_PP0P_/D needs 20.0 ps of hold and has 22.3 ps of setup, left
+    hold_fix: u_rdoq/best_gap[1]$_SDFFE_PP0P_/D needs 18.7 ps of hold and has 20.4 ps of setup, left
+    hold_fix: u_rdoq/best_gap[3]$_SDFFE_PP0P_/D needs 17.7 ps of hold and has 19.1 ps of setup, left
+    hold_fix: 1615 buffers on 530 pins, 3 pins left
+    worst slack min -10.04
+    worst slack max -0.31
+
+These slacks are the flow's own, with placement parasitics, in the flow's
+mode and with both corners loaded.
+
+Run grt-a0-10
+-------------
+
+Global routing of cts-a0-10 with the adjustments of ``flow/grt_layers.tcl``,
+on 14 threads. Pin access took 7 minutes and routing 8, with overflow
+cleared in 11 extra iterations. Demand by layer was within 0.5% of
+grt-a0-9, and the wire 2,659,087 um. No antenna violation was found::
+
+    M2             1201355        699052           58.19%             0 /  0 /  0
+    M3             2311155        954737           41.31%             0 /  0 /  0
+    M4             2316402        992948           42.87%             0 /  0 /  0
+    M5             2686830        404181           15.04%             0 /  0 /  0
+    M6             2083128        552908           26.54%             0 /  0 /  0
+    M7             2440439         59826            2.45%             0 /  0 /  0
+    [INFO FLW-0009] Clock clk slack -237.164
+
+The flow's setup figure with global-route parasitics at SS is -237 ps. No
+repair follows at this stage (``SKIP_INCREMENTAL_REPAIR = 1``), so this
+miss goes into detailed routing as it is.
