@@ -122,9 +122,10 @@ signoff:
 PICTURE_ODB ?= $(PLACED)
 PICTURE_NAME ?= placed
 PICTURE_ROUTED ?= 0
+PICTURE_HEATMAP ?=
 
 picture: $(PICTURE_ODB)
-	PICTURE_ROUTED=$(PICTURE_ROUTED) SOURCE_ODB=$(PICTURE_ODB) IMAGE=$(BUILD)/$(VARIANT)_$(PICTURE_NAME).png QT_QPA_PLATFORM=offscreen \
+	PICTURE_ROUTED=$(PICTURE_ROUTED) PICTURE_HEATMAP="$(PICTURE_HEATMAP)" SOURCE_ODB=$(PICTURE_ODB) IMAGE=$(BUILD)/$(VARIANT)_$(PICTURE_NAME).png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -exit scripts/picture.tcl
 
 # Four-state reset check on the RTL file list of design.json

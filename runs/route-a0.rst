@@ -405,3 +405,99 @@ grt-a0-9, and the wire 2,659,087 um. No antenna violation was found::
 The flow's setup figure with global-route parasitics at SS is -237 ps. No
 repair follows at this stage (``SKIP_INCREMENTAL_REPAIR = 1``), so this
 miss goes into detailed routing as it is.
+
+Run drt-a0-10
+-------------
+
+Detailed routing of grt-a0-10, on 14 threads, ended after its first
+iteration (``DETAILED_ROUTE_END_ITERATION = 0``) and without antenna
+rounds, as commit ``a6e3a57`` sets. Pin access took 6 minutes, track
+assignment 1 and the first iteration 30, against 68 minutes for the same
+iteration in drt-a0-8b. Peak memory was 47.8 GB resident with about 11 GB
+in swap. The whole stage took 39 minutes::
+
+    [INFO DRT-0199]   Number of violations = 72607.
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Corner Spacing       0      0      0      0      0      0      2      0      0      0      0      0      0
+    CutSpcTbl            0      0      0      0      0    640      0    433      0    121      0    219      0
+    EOL                  0      0   3163      0    417      0    350      0     27      0     25      0      1
+    Metal Spacing      412      0   1489      0   3214      0    778      0    110      0    311      0     11
+    Recheck             57      0  14896      0   8914      0   2050      0    622      0    453      0    161
+    Short                0      2   4497    157    743     25    936     47    427     28    508    112    306
+    eolKeepOut           0      0  22206      0   1582      0   1667      0    201      0    159      0    128
+    Total wire length = 2123532 um.
+    Total number of vias = 3233697.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the first iteration
+     - drt-a0-8 (platform adjustments)
+     - drt-a0-10 (``flow/grt_layers.tcl``)
+   * - Violations
+     - 96,048
+     - 72,607
+   * - M2 end-of-line keep-out
+     - 30,102
+     - 22,206
+   * - M2 shorts
+     - 10,152
+     - 4,497
+   * - Elapsed (14 threads)
+     - 68 min (drt-a0-8b)
+     - 30 min
+   * - Wire (um)
+     - 2,159,770
+     - 2,123,532
+
+The violations fell by a quarter and the iteration took under half the time.
+M2 still holds 46,251 of them, nearly two thirds, most of them end-of-line
+keep-outs. The database keeps all 72,607 open: the router's later
+iterations are what remove them, and they were not run here.
+
+Final database of drt-a0-10
+---------------------------
+
+Fill cells, the final report and the GDS followed from the routed database
+of drt-a0-10 (``make flow-do-5_3_fillcell``, ``flow-do-5_route``,
+``flow-do-5_route.sdc``, ``flow-do-finish`` and ``flow-do-gds``), in 18
+minutes. The final report's own drop analysis, at SS and with the flow's
+default activity rather than the workload's, read 1.25 W and a worst drop of
+127 mV on VDD (20.2% of 0.63 V) and 117 mV on VSS::
+
+    Net              : VDD
+    Corner           : ss
+    Total power      : 1.25e+00 W
+    Worstcase IR drop: 1.27e-01 V
+    Percentage drop  : 20.21 %
+
+That figure is the flow's estimate, not the sign-off's, which uses the
+workload's activity (see the sign-off run below).
+
+The floorplan and scan check passed all 18 items on ``6_final.odb`` (``make
+check CHECK_STAGE=final``). Its wire checks met routed wires here for the
+first time, and the iterator they used (``odb.dbWireShapeItr``) does not
+exist in this OpenROAD's Python, so the check first failed with that error
+and now walks each wire with ``odb.dbWirePathItr``. With
+``MAX_ROUTING_LAYER`` set to M6 in a scratch copy of the settings, the
+layer item failed as it must, on the 15,186 wire shapes of M7::
+
+    PASS utilization: 50.6% (43494 um2 of cells in 85874 um2 free), limit 50 +- 5%
+    PASS keep-out pins and wires: 0 pins and 0 wire shapes on M1 to M7 inside
+    PASS routing layers: MAX_ROUTING_LAYER M7, 0 signal shapes above it
+    PASS SLVT share: 20.3% of 319114 cells (L 75625, R 178561, SL 64928), limit 32%
+    check_floorplan: 18 passed, 0 failed
+
+    FAIL routing layers: MAX_ROUTING_LAYER M6, 15186 signal shapes above it
+
+The keep-out wire item has not been seen to fail on a routed database,
+since no wire lies in the keep-out.
+
+Outline for 50% utilization, from the routed database
+------------------------------------------------------
+
+With the formula above and the final standard-cell area of drt-a0-10,
+43,494 um² (no macros, no fill, taps included, as the check counts it),
+50% utilization needs H = 257.4 um: an A0 outline of 411.9 x 257.4 um
+(106,025 um²), against the present 409.6 x 256 um (50.6%). The floorplan
+has not taken it yet; the next A0 run from the floorplan does.

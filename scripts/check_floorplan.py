@@ -142,7 +142,7 @@ def check_keepout(report, block, tech, dbu, keepout):
                     wires += 1
         wire = net.getWire()
         if wire is not None:
-            for shape in wire_shapes(wire):
+            for layer, shape in wire_shapes(wire):
                 if overlaps(box_um(shape, dbu), keepout):
                     wires += 1
     report.item("keep-out pins and wires", not pins and wires == 0,
@@ -150,13 +150,14 @@ def check_keepout(report, block, tech, dbu, keepout):
 
 
 def wire_shapes(wire):
-    decoder = odb.dbWireShapeItr()
-    decoder.begin(wire)
-    while True:
-        shape = odb.dbShape()
-        if not decoder.next(shape):
-            break
-        yield shape.getBox()
+    """Yield (layer, box) for each segment and via shape of a routed wire."""
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    while paths.getNextPath(path):
+        shape = odb.dbWirePathShape()
+        while paths.getNextShape(shape):
+            yield shape.layer, shape.shape.getBox()
 
 
 def check_pins(report, block, dbu, die, keepout, settings):
@@ -284,13 +285,7 @@ def check_routing_layers(report, block, tech, dbu, settings):
         wire = net.getWire()
         if wire is None:
             continue
-        decoder = odb.dbWireShapeItr()
-        decoder.begin(wire)
-        while True:
-            shape = odb.dbShape()
-            if not decoder.next(shape):
-                break
-            layer = shape.getTechLayer()
+        for layer, shape in wire_shapes(wire):
             if layer is not None and layer.getName() in above:
                 wires += 1
     report.item("routing layers", top == "M7" and wires == 0,

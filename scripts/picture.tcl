@@ -15,6 +15,12 @@ if {[info exists ::env(PICTURE_ROUTED)] && $::env(PICTURE_ROUTED)} {
   set ::nets true
 }
 
+# A heat map, such as "Placement Density", is drawn only where PICTURE_HEATMAP names it
+set ::heatmap ""
+if {[info exists ::env(PICTURE_HEATMAP)]} {
+  set ::heatmap $::env(PICTURE_HEATMAP)
+}
+
 # Show cells coloured by module, macros and blockages, without names
 gui::show {
   gui::set_display_controls "*" visible true
@@ -24,6 +30,15 @@ gui::show {
   }
   gui::set_display_controls "Nets/*" visible $::nets
   gui::set_display_controls "Misc/Instances/Names" visible false
+  gui::set_display_controls "Heat Maps/*" visible false
+  gui::set_display_controls "Tracks/*" visible false
+  # Over a routed design the miscellaneous shapes draw the whole core white
+  if {$::nets} {
+    gui::set_display_controls "Misc/*" visible false
+  }
+  if {$::heatmap ne ""} {
+    gui::set_display_controls "Heat Maps/$::heatmap" visible true
+  }
   gui::fit
   save_image -resolution $::resolution $::env(IMAGE)
 } false
