@@ -240,3 +240,33 @@ that figure.
      - \-
      - \-
      - ``route-a0.rst``
+   * - cts-a0-10
+     - a6e3a57
+     - clock tree, repair at SS and FF, hold chains
+     - -0.3
+     - \-
+     - -10.0 (3 endpoints)
+     - \-
+     - \-
+     - \-
+     - ``route-a0.rst``
+   * - grt-a0-10
+     - a6e3a57
+     - global routing of cts-a0-10
+     - -237.2 (global-route parasitics, flow's figure)
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - ``route-a0.rst``
+   * - drt-a0-10
+     - a6e3a57
+     - detailed routing, first iteration only; fill, GDS
+     - -226.1 (sign-off, extracted)
+     - -99.2
+     - -204.1 (sign-off, FF)
+     - \-
+     - 72,607
+     - 43,494
+     - ``route-a0.rst``

@@ -501,3 +501,105 @@ With the formula above and the final standard-cell area of drt-a0-10,
 50% utilization needs H = 257.4 um: an A0 outline of 411.9 x 257.4 um
 (106,025 um²), against the present 409.6 x 256 um (50.6%). The floorplan
 has not taken it yet; the next A0 run from the floorplan does.
+
+Sign-off run on drt-a0-10
+-------------------------
+
+The first full run of the sign-off command, ``signoff run signoff/tq.toml
+-j 14 --record``, on the final database and GDS of drt-a0-10 (files of
+commit ``30a9038``), in both modes and at every corner. It started at
+06:22 and had run for more than two hours when this record was written; the
+checks it had finished by then were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - Figure
+   * - lock, design, bench, structure, coverage, mutants, placement, grid, macros, parasitics, corners,
+       sdc, exceptions, constrained, power
+     - PASS
+     - \-
+   * - equiv (final netlist against the synthesized one)
+     - PASS
+     - compared with scan_en = 0 and test_mode = 0
+   * - gatesim
+     - PASS
+     - 14 of 14 items, the seven bench runs on both netlists from four starts
+   * - size
+     - OPEN (pending)
+     - 272,060 cells against 150,000
+   * - crossings
+     - FAIL
+     - rst_n into ``u_reset_sync`` had no ``[[crossing]]`` entry
+   * - rtl
+     - FAIL
+     - 2 outputs (``lvl_kind``), 28,669 of 34,788 registers and 48 of 2,704 macro inputs differ from
+       the RTL
+   * - lvs
+     - FAIL
+     - 3,424 shorts, VDD to VSS among them
+   * - drc
+     - FAIL
+     - 20 of 23 judged rules fail in 214 of 1,066 windows (440 M4.AUX.3, 418 M6.W.2, 390 M4.S.1, ...)
+   * - electrical
+     - FAIL
+     - slew: 743 pins over at SS, worst 0.74 ns against 0.32 at the ``capture_clk1`` leaf buffers
+   * - slack
+     - FAIL
+     - setup -226 ps at SS (2,987 endpoints, TNS -99 ns); hold -174 ps at SS, -204 ps at FF (652 endpoints),
+       in both modes
+   * - clocks
+     - FAIL
+     - port skew 92 ps against 50 at SS (6 of 419 port registers); clock slew 186 ps against 60 at TT
+       (17 pins)
+   * - ir
+     - FAIL
+     - VDD 2.009% and VSS 2.31% against 2%, at the transpose macros
+   * - antenna, rebuilt, frozen
+     - N/A
+     - no antenna rules in the kit; no rebuilt view and no frozen start are listed
+
+**Routing-limited misses.** lvs, drc and, when it ends, routing fail on the
+router's open violations: detailed routing stopped after its first iteration
+(drt-a0-10), and the GDS holds its 72,607 violations. The drc markers
+cluster around (347, 155) um, east of the coefficient tile macros.
+
+**Clock tree.** The hold, slew, clock-slew and port-skew misses share one
+cause. The branch buffer ``clkbuf_2_3_0_u_tiles/capture_clk1`` sits at
+(308, 6) um, west of the tile macros, and drives ten leaf buffers in the
+strip east of them (x = 382 to 394 um) over 204 um of M5 and 131 um of M4
+(85.8 fF). The tree was built against M5 wire estimates, and once routed
+that net gives its leaf buffers 0.74 ns of input slew. They then clock
+``u_tiles/capture1`` about 0.3 ns late, and the shift paths into those
+registers miss hold by up to 204 ps at FF::
+
+    11   85.8058    0.0169    0.0251    0.2178 ^ clkbuf_2_3_0_u_tiles/capture_clk1/Y (BUFx12_ASAP7_75t_L)
+    11    9.0006    0.0332    0.3018    0.5196 ^ clkbuf_leaf_27_u_tiles/capture_clk1/Y (BUFx12_ASAP7_75t_L)
+                    0.0332    0.0009    0.5205 ^ u_tiles/capture1[469]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                                       -0.2041   slack (VIOLATED)
+
+The next tree run limits the wire between clock buffers (repair of long
+clock nets after the tree), so that such a net gets repeaters.
+
+**Setup.** The worst path, ``u_tiles/out_step[1]`` to ``u_tiles/tr_coef[19]``,
+spends 0.28 ns in one buffer driving 24 loads over long wire
+(``u_tiles/place38888``) and 0.17 ns in a gate behind another, and its
+launch clock (register tree, 0.556 ns) is 128 ps later than its capture
+clock (``u_tiles`` gate, 0.428 ns). No repair has run with routed
+parasitics: the repair after global routing is skipped since grt-a0-7
+(DPL-0036), and the post-route repair is not written yet.
+
+**IR drop.** The static drop is just over the limit on both rails, at the
+transpose register files in the middle of the die, with the workload's
+activity and the macro power that the specification states.
+
+**rtl.** The final netlist equals the synthesized one (equiv) and passes
+the bench (gatesim), yet the comparison with the RTL disagrees on most
+registers; 1,073 RTL registers found no partner in the netlist and 684
+netlist registers none in the RTL. The cause has not been found; this
+record does not claim that the RTL and the netlist differ in function.
+
+**crossings.** ``signoff/tq.toml`` now lists the reset entry that the check
+drafted (rst_n into the two flops of ``tq_reset_sync``, func mode).

@@ -86,3 +86,12 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# rst_n is asserted asynchronously and released through the two flops of tq_reset_sync, which is
+# bypassed in test mode (doc/plan.rst, Clocks, reset and test). Shift mode holds test_mode at 1.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
+modes = ["func"]
+reason = "asynchronous assertion, release synchronized by the two flops of tq_reset_sync"
