@@ -616,8 +616,46 @@ activity and the macro power that the specification states.
 the bench (gatesim), yet the comparison with the RTL disagrees on most
 registers; 1,073 RTL registers found no partner in the netlist and 684
 netlist registers none in the RTL. The cause has not been found; this
-record does not claim that the RTL and the netlist differ in function.
+record does not claim that the RTL and the netlist differ in function. One
+lead: the check's read script for the RTL declares ``ICGx1_ASAP7_75t_L``,
+which ``tq_clock_gate`` instantiates, as a black box, so the RTL registers
+behind every clock gate are clocked from a black box's output. That does
+not explain every count (``u_ccp``, whose registers are mostly gated, has
+few misses), and it has not been tested.
 
 **crossings.** ``signoff/tq.toml`` now lists the reset entry that the check
 drafted (rst_n into the two flops of ``tq_reset_sync``, func mode), and
 ``signoff run --only crossings`` then passed on the same database.
+
+Trial cts-a0-11a
+----------------
+
+To see whether the tree builder's own spacing of buffers shortens the long
+branch nets, the tree was built again on place-a0-9 with
+``CTS_BUF_DISTANCE = 60`` and without the repair after it
+(``POST_CTS_REPAIR = 0``), and the clock nets were measured by the spread
+of their pins (half perimeter of the pins' box). It made them longer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock nets
+     - cts-a0-10
+     - cts-a0-11a (``CTS_BUF_DISTANCE = 60``)
+   * - Over 100 um
+     - 18
+     - 37
+   * - Over 60 um
+     - 90
+     - 121
+   * - Longest
+     - 198 um (a delay net), then 180 um (``clknet_5_26_0_clk_regs``, 16 pins)
+     - 180 um (the same net)
+   * - ``capture_clk1`` level-2 net
+     - 141 um, 12 pins
+     - 131 um, 12 pins
+
+The setting is not used. The long nets are the level nets of the trees
+that drive ten to sixteen leaf buffers spread over 100 to 180 um; the
+``capture_clk1`` one has its driver west of the tile macros and its loads
+east of them. The next fix works on those nets after the tree.
