@@ -659,3 +659,42 @@ The setting is not used. The long nets are the level nets of the trees
 that drive ten to sixteen leaf buffers spread over 100 to 180 um; the
 ``capture_clk1`` one has its driver west of the tile macros and its loads
 east of them. The next fix works on those nets after the tree.
+
+Trial grt-a0-10b: clock branches with global-route parasitics
+--------------------------------------------------------------
+
+Two scratch sessions on the clock-tree database of cts-a0-10 ran global
+routing with the adjustments of ``flow/grt_layers.tcl`` and timed it with
+global-route parasitics (both corners loaded, the flow's mode). The first
+left the tree as built; the second first moved each clock buffer whose loads'
+centre lay more than 50 um away to that centre (14 buffers, 51 to 108 um)
+and legalized:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (global-route parasitics)
+     - as built
+     - 14 clock buffers moved
+   * - Input slew of ``clkbuf_leaf_27_u_tiles/capture_clk1``
+     - 719 ps (sign-off, extracted: 741 ps)
+     - 58 ps
+   * - Worst hold
+     - -175.2 ps
+     - -153.6 ps, now at ``u_tiles/capture0[90]``
+   * - Worst setup
+     - -193.3 ps
+     - -245.6 ps
+   * - Pins over the slew limit
+     - 533
+     - 579
+
+Global-route parasitics reproduce the sign-off's slew on the
+``capture_clk1`` branch, so the tree can be judged at global routing. Moving
+the buffers cured that branch but gave ``capture_clk0`` the same fault
+(159 ps through ``clkbuf_leaf_26_u_tiles/capture_clk0``), and it cost setup,
+so it is not used. Most pins over the slew limit are data pins in
+``u_tiles`` and ``u_row`` at 500 to 600 ps, which is what the repair after
+global routing would buffer; that repair is skipped since grt-a0-7
+(DPL-0036). Both point to the same next step: a repair with global-route
+parasitics that can legalize its buffers, clock nets included.
