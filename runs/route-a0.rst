@@ -616,12 +616,14 @@ activity and the macro power that the specification states.
 the bench (gatesim), yet the comparison with the RTL disagrees on most
 registers; 1,073 RTL registers found no partner in the netlist and 684
 netlist registers none in the RTL. The cause has not been found; this
-record does not claim that the RTL and the netlist differ in function. One
-lead: the check's read script for the RTL declares ``ICGx1_ASAP7_75t_L``,
-which ``tq_clock_gate`` instantiates, as a black box, so the RTL registers
-behind every clock gate are clocked from a black box's output. That does
-not explain every count (``u_ccp``, whose registers are mostly gated, has
-few misses), and it has not been tested.
+record does not claim that the RTL and the netlist differ in function. The
+check's read script for the RTL declares ``ICGx1_ASAP7_75t_L``, which
+``tq_clock_gate`` instantiates, as a black box. To test whether that is the
+cause, ``signoff run --only rtl`` ran on a scratch copy of the project whose
+``tq_clock_gate`` was a behavioural latch and AND gate, against the same
+final netlist. It failed the same way (28,696 of 34,811 registers, the
+same two outputs, 24 macro inputs instead of 48), so the black box is not
+the cause.
 
 **crossings.** ``signoff/tq.toml`` now lists the reset entry that the check
 drafted (rst_n into the two flops of ``tq_reset_sync``, func mode), and
