@@ -700,3 +700,23 @@ so it is not used. Most pins over the slew limit are data pins in
 global routing would buffer; that repair is skipped since grt-a0-7
 (DPL-0036). Both point to the same next step: a repair with global-route
 parasitics that can legalize its buffers, clock nets included.
+
+Run grt-a0-10r
+--------------
+
+Global routing of cts-a0-10 again with the repair after it turned back on
+(``SKIP_INCREMENTAL_REPAIR = 0``), 12 threads, to see whether the repair
+with global-route parasitics now legalizes its buffers. Pin access and
+routing repeated grt-a0-10 (7 and 7 minutes), and repair_design then
+stopped in the router's own bookkeeping after 33,000 of 321,594 nets, with
+no buffer inserted yet and no database written::
+
+    33000 |     +0.0% |       0 |       0 |             0 |    288594
+    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (557, 284) usage=65535 limit=3300
+
+A usage of 65,535 is the largest value of a 16-bit counter, so the error
+comes from the global router's incremental update rather than from the
+design's demand, which grt-a0-10 routed without overflow. The repair after
+global routing therefore cannot run in this flow as it stands; a repair in a
+scripted stage of its own (parasitics from the global routes, legalization
+with a wider search, then an incremental route) is the next thing to try.
