@@ -270,3 +270,33 @@ that figure.
      - 72,607
      - 43,494
      - ``route-a0.rst``
+   * - cts-a0-11a
+     - a6e3a57, ``CTS_BUF_DISTANCE = 60``
+     - clock tree trial without repair; 37 clock nets over 100 um (18 in cts-a0-10), not used
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``route-a0.rst``
+   * - grt-a0-10b
+     - a6e3a57, scratch sessions
+     - global routing of cts-a0-10 timed with global-route parasitics, with and without 14 clock buffers moved
+     - -193.3 / -245.6
+     - \-
+     - -175.2 / -153.6
+     - \-
+     - \-
+     - \-
+     - ``route-a0.rst``
+   * - grt-a0-10r
+     - a6e3a57, ``SKIP_INCREMENTAL_REPAIR = 0``
+     - global routing with the repair after it; stopped with GRT-0228 after 33,000 nets, no database
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - ``route-a0.rst``
