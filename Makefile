@@ -32,7 +32,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=$(NUM_CORES) \
   "DONT_USE_CELLS=$(DONT_USE)"
 
-.PHONY: synth floorplan place cts route finish early check check-selftest test test-rtl test-layout signoff-ci signoff picture clean \
+.PHONY: synth floorplan place cts grt-repair route finish early check check-selftest test test-rtl test-layout signoff-ci signoff picture clean \
   reset-sim reset-sim-selftest scan-sim scan-sim-selftest
 
 synth:
@@ -49,6 +49,19 @@ place: floorplan
 
 cts: place
 	$(ORFS) cts
+	$(MAKE) grt-repair
+
+# Repair with global-route parasitics (flow/grt_repair.tcl), between the clock tree and global routing.
+# Its database replaces 4_cts.odb, from which the flow's global routing starts.
+GRT_REPAIRED = $(RESULTS)/4_2_grt_repair.odb
+
+$(GRT_REPAIRED): $(RESULTS)/4_1_cts.odb flow/grt_repair.tcl flow/hold_fix.tcl flow/grt_layers.tcl
+	rm -f $@
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_repair.tcl RUN_LOG_NAME_STEM=4_2_grt_repair
+	@test -f $@ || { echo "grt-repair: $@ was not written"; exit 1; }
+
+grt-repair: $(GRT_REPAIRED)
+	cmp -s $(GRT_REPAIRED) $(RESULTS)/4_cts.odb || cp $(GRT_REPAIRED) $(RESULTS)/4_cts.odb
 
 route: cts
 	$(ORFS) route
@@ -107,7 +120,7 @@ test-layout:
 # Rebuild A0 to GDS, then run the sign-off command and the project's own scripts on it. Every step runs,
 # and the target fails if any of them failed.
 signoff:
-	$(ORFS) finish
+	$(MAKE) finish
 	@failed=""; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) || failed="$$failed signoff"; \
 	$(MAKE) check CHECK_ODB=$(FINAL) CHECK_STAGE=final || failed="$$failed check"; \

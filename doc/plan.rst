@@ -210,23 +210,23 @@ fill and decap excluded) over the core area less the macros and the keep-out.
      - 12,449 um²
    * - Four 128x64 macros, 8.36 x 33.6 um each
      - 1,124 um²
-   * - Keep-out at 256 um height (64 x 64 um, 62.9 x 62.9 um inside the core)
-     - 3,959 um²
-   * - Core of the 409.6 x 256 um A0 outline (1.08 um margin)
-     - 103,425 um²
+   * - Keep-out at 257.4 um height (64.35 x 64.35 um, 63.27 x 63.27 um inside the core)
+     - 4,003 um²
+   * - Core of the 411.84 x 257.4 um A0 outline (1.08 um margin)
+     - 104,567 um²
    * - Free area (core less macros and keep-out)
-     - 85,893 um²
+     - 86,991 um²
    * - Cells at 50% utilization
-     - 42,946 um²
+     - 43,495 um²
 
 The A0 outline was first set at 432 x 270 um from the trial synthesis at two
 lanes, whose placed cells took 48,928 um² (50.4%, run place-a0-3). Folding
 the transform lanes again cut the cell area, to 40,505 um² in the CI
 placement at commit e8ee34d (41.7% of that outline) and 44,880 um² after
 timing-driven global placement (run place-a0-4). The outline was therefore
-reduced to 409.6 x 256 um, where these figures give 47% and 52%. Clock
-tree, hold and timing repair add to the area, and the outline is fixed at
-the first full pass. B0 keeps the height, loses
+reduced to 409.6 x 256 um, where these figures give 47% and 52%. The first
+full pass routed 43,494 um² of cells there (50.6%, run drt-a0-10), and the
+outline was fixed at 411.84 x 257.4 um, which gives 50%. B0 keeps the height, loses
 about 5% of the width at the east edge and lands near 55%.
 
 Each group of four 64x256 macros is a 2x2 stack, 66.5 x 93.6 um, with its two
@@ -303,7 +303,7 @@ Power
    * - M7
      - Signals only
    * - M8, M9
-     - Top straps, M9 as the block's supply pins
+     - Top straps at 10.8 um (M8) and 10 um (M9), M9 as the block's supply pins
 
 The static IR drop must stay within 2% of the supply on each rail, 14 mV at
 the typical corner's 0.7 V. The macros alone draw 32 mW (3 mW for each 64x256

@@ -47,7 +47,9 @@ export SETUP_SLACK_MARGIN ?= 0
 
 # Floorplan
 # The A0 outline is 1.6:1. B0 keeps the height and narrows DIE_WIDTH.
-export DIE_HEIGHT ?= 256
+# 257.4 um gives 50% utilization by the architecture's definition on the cell area of run drt-a0-10
+# (43,494 um2 in a core of 409.6 x 256 um; runs/route-a0.rst).
+export DIE_HEIGHT ?= 257.4
 export A0_WIDTH := $(shell awk "BEGIN { print $(DIE_HEIGHT) * 1.6 }")
 export DIE_WIDTH ?= $(A0_WIDTH)
 export CORE_MARGIN_UM ?= 1.08
@@ -82,6 +84,12 @@ export GPL_TIMING_DRIVEN ?= 1
 export GPL_ROUTABILITY_DRIVEN ?= 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_gates.tcl
+# One free site beside each cell in detailed placement, for pin access on M1 and M2. The first detailed
+# routing iteration of run drt-a0-10 left 26,703 of its 72,607 violations on M2 (22,206 end-of-line
+# keep-outs and 4,497 shorts) between abutting cells. At 50% utilization the padding costs about ten
+# points of placement density. Global placement keeps no padding, since it would raise its density
+# above PLACE_DENSITY.
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT ?= 1
 export ASYNC_INPUTS = rst_n
 export SKIP_REPORT_METRICS ?= 1
 
@@ -93,12 +101,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/layer_rc.tcl
 
-# Repair after global routing stopped with DPL-0036 on four of its 821 wire buffers (run grt-a0-7), after
-# 26 minutes, so that repair moves to the scripted ECO on the routed database.
+# Repair after global routing stopped with DPL-0036 on four of its 821 wire buffers (run grt-a0-7), and
+# with GRT-0228 in its incremental router (grt-a0-10r), so the repair with global-route parasitics is a
+# stage of its own ahead of global routing (flow/grt_repair.tcl, make grt-repair).
 export SKIP_INCREMENTAL_REPAIR ?= 1
 
 # Global-route layer adjustments (flow/grt_layers.tcl), from the violations of run drt-a0-8
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_layers.tcl
+# Slack, slew and capacitance with global-route parasitics, for the runs table
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_report.tcl
 export GRT_LAYER_ADJUST ?= M2 0.55 M3 0.4 M4 0.25 M5 0.1 M6 0.1 M7 0.1
 
 # Detailed routing ends after its first iteration (iterations count from 0). At 300,000 cells one

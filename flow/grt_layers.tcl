@@ -16,3 +16,17 @@ if {[info exists ::env(GRT_LAYER_ADJUST)] && [string trim $::env(GRT_LAYER_ADJUS
     set_global_routing_layer_adjustment $layer $value
   }
 }
+
+# Take the clock tree's non-default rules off
+# With double spacing on the tree's root nets, the router of run cts-a0-11's repair stage still had
+# overflow after 29 extra iterations, then dropped the rule of clknet_0_u_tiles/capture_clk1 itself
+# (GRT-0273) and started its iterations again. Routed at default spacing from the start, those nets
+# leave the tracks to the rest.
+set ndr_count 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_count
+  }
+}
+puts "grt_layers: non-default rule taken off $ndr_count nets"

@@ -7,11 +7,19 @@
 # hold by the flow's margin gets a chain of buffers in front of it, one for each HOLD_FIX_STEP_PS of
 # delay it lacks, if the pin's setup slack allows three times that delay (the buffers are about twice as
 # slow at SS as at FF). A pin whose setup slack does not allow it is listed and left.
+#
+# A caller may set ::hold_fix_prefix, which names the buffers and nets (one prefix for each stage that
+# sources this file), and ::hold_fix_keep_parasitics, which keeps the parasitics it has read in place of
+# placement estimates (flow/grt_repair.tcl).
 
 set hold_cell BUFx2_ASAP7_75t_L
 set hold_margin [expr {$::env(HOLD_SLACK_MARGIN) * 1e-12}]
 set hold_step [expr {$::env(HOLD_FIX_STEP_PS) * 1e-12}]
-estimate_parasitics -placement
+set hold_prefix [expr {[info exists ::hold_fix_prefix] ? $::hold_fix_prefix : "hold_fix"}]
+set hold_keep [expr {[info exists ::hold_fix_keep_parasitics] && $::hold_fix_keep_parasitics}]
+if {!$hold_keep} {
+  estimate_parasitics -placement
+}
 # Path objects last only until the next search, so names and slacks are copied out first, and every
 # pin's setup slack is read before the first buffer goes in.
 set hold_list {}
@@ -46,13 +54,15 @@ foreach entry $hold_todo {
   lassign $entry pin_name count
   for {set i 0} {$i < $count} {incr i} {
     insert_buffer -buffer_cell $hold_cell -load_pins [get_pins $pin_name] \
-      -buffer_name "hold_fix_$hold_buffers" -net_name "hold_fix_net_$hold_buffers"
+      -buffer_name "${hold_prefix}_$hold_buffers" -net_name "${hold_prefix}_net_$hold_buffers"
     incr hold_buffers
   }
   incr hold_pins
 }
-puts "hold_fix: $hold_buffers buffers on $hold_pins pins, $hold_left pins left"
+puts "hold_fix: $hold_prefix, $hold_buffers buffers on $hold_pins pins, $hold_left pins left"
 detailed_placement
-estimate_parasitics -placement
+if {!$hold_keep} {
+  estimate_parasitics -placement
+}
 report_worst_slack -min
 report_worst_slack -max

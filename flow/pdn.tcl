@@ -18,10 +18,13 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # Top straps on M8 and M9, M7 is left to signals
-# The M8 straps lie between the M6 pairs, on four times their pitch, so that the via stacks from M5
-# to M8 never meet an M6 strap.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 21.6 -offset 2.4
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0
+# The M8 straps lie between the M6 pairs, on twice their pitch, so that the via stacks from M5 to M8
+# never meet an M6 strap. At 21.6 um for M8 and 20 um for M9 the static drop reached 2.0% on VDD and
+# 2.3% on VSS at the transpose macros in the middle of the die (sign-off run on drt-a0-10), where the
+# macros' M4 pins are fed along the thin M5 straps from the nearest M8 stack. Half the pitch halves that
+# run; M8 and M9 carry no signals.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.4
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.0 -offset 4.0
 
 # Vias between the layers
 # M6 and M8 run in parallel, so M8 is fed from M5 through a stack. The cut pitches keep the V6 and

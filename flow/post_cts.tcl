@@ -104,6 +104,7 @@ foreach entry $::tq_macro_clock_pins {
     $count [$parent getName] [$best getName] [expr {$best_d / double($dbu)}]]
   incr count
 }
+
 global_connect
 detailed_placement
 
@@ -115,6 +116,11 @@ set_wire_rc -clock -layer M5
 unset_case_analysis [get_ports {scan_en test_mode}]
 set ::clock_tree_built 1
 read_sdc $::env(TQ_SDC)
+
+# Repeat the clock nets whose loads lie far to one side of their driver (flow/clock_repeat.tcl)
+source $::env(PROJECT_DIR)/flow/clock_repeat.tcl
+global_connect
+detailed_placement
 
 # Repair design and timing against them
 # The flow's mode leaves the scan enable free, so repair_design buffers it here. A trial of the later stages can set POST_CTS_REPAIR to 0 to leave the repair out.

@@ -1,0 +1,74 @@
+# Repair with global-route parasitics, a stage between the clock tree and global routing
+#
+# After the clock tree the flow repairs with placement parasitics, which read setup at -0.3 ps and 533
+# pins over the slew limit as 0 (run cts-a0-10); global routing of the same database read -237 ps and 533
+# slew violators (grt-a0-10). The flow's own repair after global routing stopped twice: with DPL-0036 in
+# grt-a0-7, and with GRT-0228 (edge usage 65,535, from its incremental router) after 33,000 nets in
+# grt-a0-10r. So this stage routes the clock-tree database globally, writes the parasitics of that route
+# as SPEF, and repairs against them without the incremental router: the SPEF is read for each corner, and
+# only the nets that the repair changes fall back to placement estimates. The stage writes
+# 4_2_grt_repair.odb, which the Makefile copies to 4_cts.odb, and the flow's global routing starts from it.
+#
+# Input: 4_1_cts.odb and 4_cts.sdc of the variant. Output: 4_2_grt_repair.odb and 4_2_grt.spef.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 4_1_cts.odb 4_cts.sdc
+
+proc grt_repair_report {label} {
+  set setup [sta::worst_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  set slew [sta::max_slew_violation_count]
+  set cap [sta::max_capacitance_violation_count]
+  puts [format "grt_repair: %s: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
+    $label [expr {$setup * 1e12}] [expr {$hold * 1e12}] $slew $cap]
+}
+
+# Global route as the flow does, with the same layer adjustments
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+pin_access
+global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+set_propagated_clock [all_clocks]
+set spef $::env(RESULTS_DIR)/4_2_grt.spef
+file delete -force $spef
+estimate_parasitics -global_routing -spef_file $spef
+grt_repair_report "global route before repair"
+
+# The parasitics of every net as routed, and placement estimates for the nets that repair changes
+set spef_files [lsort [glob -nocomplain $::env(RESULTS_DIR)/4_2_grt*.spef]]
+if {![llength $spef_files]} {
+  error "grt_repair: estimate_parasitics wrote no SPEF file"
+}
+estimate_parasitics -placement
+foreach name $::env(CORNERS) {
+  set file [lsearch -inline -glob $spef_files "*$name*"]
+  if {$file eq ""} {
+    if {[llength $spef_files] != 1} {
+      error "grt_repair: no SPEF file for corner $name among $spef_files"
+    }
+    set file [lindex $spef_files 0]
+  }
+  puts "grt_repair: corner $name reads $file"
+  read_spef -corner $name $file
+}
+grt_repair_report "SPEF read"
+
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+repair_design_helper
+detailed_placement
+grt_repair_report "after repair_design"
+repair_timing_helper
+detailed_placement
+grt_repair_report "after repair_timing"
+
+# Delay chains on the pins that repair_timing leaves missing hold, with these parasitics kept
+set ::hold_fix_prefix hold_grt
+set ::hold_fix_keep_parasitics 1
+source $::env(PROJECT_DIR)/flow/hold_fix.tcl
+grt_repair_report "after hold chains"
+
+check_placement -verbose
+orfs_write_db $::env(RESULTS_DIR)/4_2_grt_repair.odb
