@@ -300,3 +300,56 @@ that figure.
      - \-
      - \-
      - ``route-a0.rst``
+   * - grt-a0g
+     - 239a1a4 (first repeater version), scratch copy of cts-a0-10
+     - repair stage (``flow/grt_repair.tcl``) on cts-a0-10 with one repeater per long clock net; the flow's
+       global routing then stopped at the padding check (DPL-0033)
+     - -233.6 before, 0.0 after (stage's SPEF)
+     - \-
+     - -136.0 before, +10.0 after
+     - \-
+     - \-
+     - \-
+     - ``route-a0.rst``
+   * - place-a0-11
+     - 239a1a4
+     - placement at 411.84 x 257.4 um, one site of padding, grid at half pitch on M8 and M9
+     - -171.3
+     - -13.2
+     - -14.4
+     - \-
+     - \-
+     - \-
+     - ``route-a0.rst``
+   * - cts-a0-11
+     - 239a1a4 (first repeater version)
+     - clock tree with 16 repeaters, repair, hold chains; repair stage stopped after its global route read
+       hold -259.1 ps
+     - -9.9; -284.6 at global route
+     - \-
+     - -55.7; -259.1 at global route
+     - 0
+     - \-
+     - \-
+     - ``route-a0.rst``
+   * - rep-a0-10t
+     - 239a1a4, scratch copy of cts-a0-10
+     - clustered clock repeaters (46 on 31 nets), global route, no repair
+     - -252.4 (global-route parasitics)
+     - \-
+     - -28.9
+     - \-
+     - \-
+     - \-
+     - ``route-a0.rst``
+   * - cts-a0-12
+     - 239a1a4
+     - clock tree with clustered repeaters (61 on 42 nets), repair, hold chains; the repair stage met setup on
+       its global-route parasitics and stopped at DPL-0036 on 3,691 hold buffers
+     - -11.6; -255.4 at global route, -3.5 after the stage's repair
+     - \-
+     - -13.8; -215.8 at global route
+     - 0
+     - \-
+     - \-
+     - ``route-a0.rst``

@@ -720,3 +720,226 @@ design's demand, which grt-a0-10 routed without overflow. The repair after
 global routing therefore cannot run in this flow as it stands; a repair in a
 scripted stage of its own (parasitics from the global routes, legalization
 with a wider search, then an incremental route) is the next thing to try.
+
+Trial grt-a0g: the repair stage on cts-a0-10
+--------------------------------------------
+
+``flow/grt_repair.tcl`` is a stage between the clock tree and global
+routing. It routes the clock-tree database globally with the flow's layer
+adjustments, writes the parasitics of that route as SPEF
+(``estimate_parasitics -global_routing -spef_file``), reads them back for
+each corner over placement estimates, and runs repair_design, repair_timing
+and the hold chains of ``flow/hold_fix.tcl`` without the global router's
+incremental mode, which stopped grt-a0-10r. Only the nets that the repair
+changes fall back to placement estimates. The trial ran it on the
+clock-tree database of cts-a0-10, after a first version of the clock net
+repeaters (one buffer at the loads' centroid of each clock net whose loads
+lay over 50 um from the driver, 10 nets), at 6 threads::
+
+    grt_repair: global route before repair: setup -233.6 ps, hold -136.0 ps, 572 slew and 0 capacitance violations
+    grt_repair: SPEF read: setup -224.3 ps, hold -136.4 ps, 508 slew and 0 capacitance violations
+    grt_repair: after repair_design: setup -224.2 ps, hold -136.4 ps, 160 slew and 0 capacitance violations
+    grt_repair: after repair_timing: setup 0.0 ps, hold 10.0 ps, 133 slew and 0 capacitance violations
+
+repair_design buffered 174 nets (103 buffers) and repair_timing cleared
+setup on the SPEF with 53 buffers and 401 resized cells, then hold with
+1,130 buffers. The read-back SPEF differs from the in-memory estimate by
+9 ps of setup and 64 slew pins. The flow's global routing of the result
+then stopped at the placement check (DPL-0033, padding check failed on
+131,542 cells): the trial's database was placed without the padding that
+the settings had meanwhile gained, so it was not run again, and the stage's
+figures above are on its own route only. The 133 pins still over the slew
+limit are data pins that repair_design did not reach with its placement
+estimate of the nets it had changed.
+
+Rebuild at the A0 outline: place-a0-11
+--------------------------------------
+
+The floorplan took the outline for 50% utilization, 411.84 x 257.4 um. The
+M8 and M9 straps went to half their pitch (10.8 and 10 um) for the drop at
+the transpose macros, and detailed placement now keeps one free site on
+each side of a cell (``CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1``) for pin
+access on M2, which held 26,703 of the 72,607 violations of drt-a0-10.
+Synthesis was not repeated (netlist of commit 28bddf0). 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - place-a0-9
+     - place-a0-11
+   * - Setup WNS at SS (placement estimate)
+     - -135.1 ps
+     - -171.3 ps
+   * - Hold WNS at FF
+     - -14.2 ps
+     - -14.4 ps
+   * - HPWL after detailed placement
+     - 1,637,579 um
+     - 1,652,152 um
+   * - Detailed placement
+     - \-
+     - 9 min, average displacement 0.3 um, 0 padding violations
+
+The placement gates passed (constraints, placement, macros and supplies
+clean). The floorplan check after the clock tree passed 18 of 18 items, at
+50.0% utilization (43,445 um² of cells in 86,945 um² free) and 20.4% SLVT.
+
+Run cts-a0-11: one repeater per long clock net
+----------------------------------------------
+
+The tree of place-a0-11 with the first version of the repeaters (16 clock
+nets). After the repair and the hold chains, with placement estimates:
+setup -9.9 ps, hold -55.7 ps, 12,514 hold buffers from repair_timing and
+1,031 in chains, 26 pins left, all ``u_rdoq/best_gap`` data pins that need
+about 30 ps of hold and have 12 to 22 ps of setup. The repair stage's global
+route then read setup -284.6 ps, hold -259.1 ps and 681 pins over the slew
+limit. The worst hold path shows why::
+
+   120.156  457.520 ^ clkrep_1351417/Y (BUFx12_ASAP7_75t_L)
+   215.663  673.183 ^ clkbuf_leaf_5_u_tiles/capture_clk1/Y (BUFx12_ASAP7_75t_L)
+    1.979  675.162 ^ u_tiles/capture1[51]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+         -259.580   slack (VIOLATED)
+
+The repeater stood at the centroid of loads spread over about 90 um, so
+both its input net and its output net stayed long. repair_timing on the
+stage's SPEF added only 20 hold buffers (RSZ-0064), and the stage was
+stopped. Its first global route also needed 29 extra iterations, after
+which the router dropped the non-default rule of
+``clknet_0_u_tiles/capture_clk1`` (GRT-0273) and began again; the rerun with
+every rule of the tree taken off first (70 nets, ``flow/grt_layers.tcl``)
+converged in 15 extra iterations and 13 minutes, with no overflow and
+2,752,412 um of wire.
+
+Trial rep-a0-10t: clustered repeaters
+-------------------------------------
+
+The repeaters now group the loads of each clock net that reaches over
+60 um from its driver into clusters, seeded at the load furthest from the
+driver and taking every load within 40 um of the seed, and give each
+cluster away from the driver a buffer at its centroid (a clock gate driving
+such a net gets one buffer beside it). The driver's net then carries only
+the buffers' inputs. On the clock-tree database of cts-a0-10 this put 46
+buffers on 31 nets, and the global route read, against trial grt-a0-10b on
+the same tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - cts-a0-10 as built
+     - with clustered repeaters
+   * - Worst hold
+     - -175.2 ps
+     - -28.9 ps
+   * - Worst setup
+     - -193.3 ps
+     - -252.4 ps
+   * - Pins over the slew limit
+     - 533
+     - 484
+
+The worst hold path is now a scan path between the two capture trees, and
+the longest clock stage left is one repeater's input net
+(``clkrep_2069138``, 133 ps at FF), whose driver lies 137 um away. Setup
+read 59 ps worse. Its worst path was not examined, since the repair stage
+follows on every tree.
+
+Run cts-a0-12: clustered repeaters on place-a0-11
+-------------------------------------------------
+
+The tree of place-a0-11 again, with the clustered repeaters (61 buffers on
+42 clock nets) ahead of the repair. With placement estimates the repair
+left setup at -11.6 ps and hold at -13.8 ps (409 hold buffers from
+repair_timing, 1,468 in chains on 526 pins, 9 pins left). The repair
+stage's global route converged in 14 minutes and read setup -255.4 ps, hold
+-215.8 ps and 644 pins over the slew limit. On the stage's SPEF
+repair_timing took setup to -3.5 ps (4 endpoints, RSZ-0062), then inserted
+3,691 hold buffers for 3,181 endpoints (RSZ-0064), and detailed placement
+could not legalize them (DPL-0036, all ``hold*`` cells), so the stage wrote
+no database.
+
+The hold misses are a skew between two trees, not a wire fault. At SS the
+tile RAM ``u_tiles/g_macro[3]`` is clocked from the register tree at
+542 ps, and the ``capture1`` registers that take its read data at 940 ps::
+
+    41.107  411.506 ^ clkbuf_3_4_1_clk_regs/Y (BUFx12_ASAP7_75t_L)
+    91.985  503.491 ^ clkrep_5851462/Y (BUFx12_ASAP7_75t_L)
+    33.771  537.262 ^ clkbuf_macro_7/Y (BUFx12_ASAP7_75t_L)
+   196.200  738.771 v u_tiles/g_macro[3].u_tile_ram/u_macro/rd_out[220] (fakeram7_64x256)
+
+    47.009  336.624 ^ clkbuf_leaf_4_clk/Y (BUFx12_ASAP7_75t_L)
+   183.744  520.368 ^ u_tiles/clkrep_5251456/Y (BUFx12_ASAP7_75t_L)
+    50.501  570.869 ^ u_tiles/u_capture_gate1.u_icg/GCLK (ICGx1_ASAP7_75t_L)
+    51.801  622.670 ^ clkbuf_0_u_tiles/capture_clk1/Y (BUFx12_ASAP7_75t_L)
+   103.059  725.729 ^ clkrep_4651450/Y (BUFx12_ASAP7_75t_L)
+    33.802  759.531 ^ clkbuf_2_2_0_u_tiles/capture_clk1/Y (BUFx12_ASAP7_75t_L)
+   140.435  899.966 ^ clkrep_5051454/Y (BUFx12_ASAP7_75t_L)
+    38.446  938.413 ^ clkbuf_leaf_26_u_tiles/capture_clk1/Y (BUFx12_ASAP7_75t_L)
+            -214.725   slack (VIOLATED)
+
+The clock gate ``u_capture_gate1`` stands 124 um from the centroid of its
+512 registers (placed by its enable logic), so both its input and its
+subtree are long, and the repeaters now sit on long input nets (92 to
+184 ps at SS). Hold buffers on 512 data pins cannot mend 400 ps of skew in
+the crowded rows beside the tile stack. The next trial moves each clock
+gate to the centroid of its registers before the tree
+(``CLOCK_GATE_AT_SINKS``, ``flow/pre_cts.tcl``).
+
+The rtl check: why registers lose their partners
+------------------------------------------------
+
+The rtl check pairs the netlist's registers with the RTL's by name. Yosys
+infers a memory for each unpacked array, and ``synth -run :fine`` runs
+``opt_mem``, ``memory_dff``, ``memory_share`` and ``opt_mem_widen`` before
+``memory_map`` turns the words into flip-flops. Module-level runs of the
+flow's synthesis steps, which gave the same 6,433 flip-flop names as the
+real netlist for ``u_ccp``, showed::
+
+    Widening base width of memory out_entry in module tq_ccp$tq_top.u_ccp by factor 2.
+    Widening base width of memory total in module tq_ccp$tq_top.u_ccp by factor 16.
+    tq_ingress$tq_top.u_ingress.token_entry: removing const-0 lane 39
+
+After widening, the netlist's ``u_ccp.out_entry[1][5]`` is loaded from
+``out_entry[1][196]`` and holds the RTL's ``out_entry[2][5]``, and once the
+always-zero bits 47 to 32 of ``token_entry`` are dropped its bits 32 to 39
+hold the RTL's bits 48 to 55. Paired by name, such registers are compared
+with the wrong partner. Six arrays of ``u_ccp`` are widened, and
+``u_ingress.token_entry`` and ``u_rdoq.u_response.entry`` lose constant
+columns. Listing those eight arrays under ``[[retimed]]`` in
+``signoff/tq.toml`` (run so-rtl-retimed, ``--only rtl`` on the netlist of
+drt-a0-10, 60 minutes) moved the figures only a little:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Full run (files of 30a9038)
+     - With ``[[retimed]]``
+   * - Registers whose next state differs
+     - 28,669 of 34,788
+     - 26,851 of 34,786
+   * - of them by simulation
+     - 2,447
+     - 2,024
+   * - RTL registers without a partner
+     - 1,073
+     - 2,007
+   * - Outputs and macro inputs that differ
+     - 2 and 48
+     - 2 and 48
+
+The check now reports the outputs, the macro inputs and 22,478 other points
+as not reached by any retimed register, so they must be proved, and they
+stay unproved through registers such as ``u_egress.u_queue.count`` and
+``u_tiles.g_macro[*].macro_addr``, which have the same name on both sides
+but which the check groups as possible recoded state. Random co-simulation of
+the synthesized modules against their RTL (every output bit each cycle,
+20,000 cycles) found no mismatch in ``u_ingress`` (3.6 million output bits
+compared), ``u_tiles``, ``u_transpose`` and ``u_ccp``. Only ``u_ingress`` was
+well exercised by random inputs, so this is weak evidence for the others.
+The bench passes on both netlists (gatesim), and equiv passes. A synthesis
+hook that runs ``memory_collect`` and ``memory_map`` before the memory passes
+gave the RTL's names to all but 86 of 1,385 unmatched ``u_ccp`` flip-flops in
+a module-level run, for 1.9% more cells there. It needs a new synthesis and
+layout, and has not been run on the whole design.
