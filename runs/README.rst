@@ -353,3 +353,14 @@ that figure.
      - \-
      - \-
      - ``route-a0.rst``
+   * - cts-a0i
+     - ae54869, ``CLOCK_GATE_AT_SINKS = 1``
+     - clock gates moved to their registers' centroid before the tree; the same tree as cts-a0-12 to the last
+       figure, so the move was dropped
+     - -11.6
+     - \-
+     - -13.8
+     - \-
+     - \-
+     - \-
+     - ``route-a0.rst``

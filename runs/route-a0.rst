@@ -878,13 +878,22 @@ tile RAM ``u_tiles/g_macro[3]`` is clocked from the register tree at
     38.446  938.413 ^ clkbuf_leaf_26_u_tiles/capture_clk1/Y (BUFx12_ASAP7_75t_L)
             -214.725   slack (VIOLATED)
 
-The clock gate ``u_capture_gate1`` stands 124 um from the centroid of its
-512 registers (placed by its enable logic), so both its input and its
-subtree are long, and the repeaters now sit on long input nets (92 to
-184 ps at SS). Hold buffers on 512 data pins cannot mend 400 ps of skew in
-the crowded rows beside the tile stack. The next trial moves each clock
-gate to the centroid of its registers before the tree
-(``CLOCK_GATE_AT_SINKS``, ``flow/pre_cts.tcl``).
+The tree builder had moved the clock gate ``u_capture_gate1`` from
+(296.2, 69.7) um in placement to (383.9, 31.3) um, next to the centroid of
+its 512 registers (381.4, 30.8). Those registers lie on both sides of the
+tile stack, at x = 290 to 404 um and y = 1 to 61 um, so the gate's subtree
+crosses the stack, and the repeaters in it sit on long input nets (103 and
+140 ps at SS). The gate itself is fed from ``clkbuf_leaf_4_clk`` at
+(310.1, 46.2) um, which also feeds ``u_capture_gate0`` beside it, through a
+repeater 74 um away (184 ps). Hold buffers on 512 data pins cannot mend
+400 ps of skew in the crowded rows beside the tile stack.
+
+Trial cts-a0i moved every clock gate to the centroid of its registers before
+the tree, up to 124 um. The tree came out the same as cts-a0-12 to the last
+figure (409 hold buffers, 1,468 in chains, hold -13.75 ps, setup
+-11.55 ps), since the tree builder moves the gates there itself, so the
+move was dropped. The capture trees need a branch on each side of the tile
+stack, each fed from the register tree near it.
 
 The rtl check: why registers lose their partners
 ------------------------------------------------
