@@ -792,7 +792,7 @@ The tree of place-a0-11 with the first version of the repeaters (16 clock
 nets). After the repair and the hold chains, with placement estimates:
 setup -9.9 ps, hold -55.7 ps, 12,514 hold buffers from repair_timing and
 1,031 in chains, 26 pins left, all ``u_rdoq/best_gap`` data pins that need
-about 30 ps of hold and have 12 to 22 ps of setup. The repair stage's global
+22 to 66 ps of hold and have 9 to 38 ps of setup. The repair stage's global
 route then read setup -284.6 ps, hold -259.1 ps and 681 pins over the slew
 limit. The worst hold path shows why::
 
