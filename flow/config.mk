@@ -25,6 +25,9 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 1000
+# Map inferred memories before synthesis's memory passes, so that each word keeps the RTL's name for the
+# rtl check (trial so-rtl-syn2 in runs/route-a0.rst)
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/synth_memories.tcl
 
 # Map each module on its own, since ABC does not finish the flat transform stages in an hour
 export SYNTH_HIERARCHICAL = 1

@@ -952,3 +952,21 @@ hook that runs ``memory_collect`` and ``memory_map`` before the memory passes
 gave the RTL's names to all but 86 of 1,385 unmatched ``u_ccp`` flip-flops in
 a module-level run, for 1.9% more cells there. It needs a new synthesis and
 layout, and has not been run on the whole design.
+
+Trial so-rtl-syn2: memories mapped before synthesis
+----------------------------------------------------
+
+``flow/synth_memories.tcl`` runs ``memory_collect`` and ``memory_map`` in
+the flow's canonicalize step (``SYNTH_CANONICALIZE_TCL``), before any memory
+pass, so each word becomes flip-flops under its own name. Synthesis with it
+gave 296,415 cells (297,235 without) and 51,819 um² (51,799). Its floorplan
+database, run through ``signoff run --only rtl`` as the final netlist and
+without the ``[[retimed]]`` entry (31 minutes), passed::
+
+    PASS  rtl          7 of 7 items passed, 1859 s
+        note: not a full proof: 409 of 110122 compare points rest on 20000 random cycles (u_rdoq.token_entry[0][32], ...)
+
+So the memory passes were the whole cause. The flow now uses the hook and
+``signoff/tq.toml`` no longer lists the arrays as retimed. The routed
+database of drt-a0-10 was synthesized without the hook, so its rtl check
+stays failed until the layout is rebuilt from the new netlist.

@@ -95,13 +95,3 @@ from = ["rst_n"]
 to = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
 modes = ["func"]
 reason = "asynchronous assertion, release synchronized by the two flops of tq_reset_sync"
-
-# Synthesis maps these arrays through Yosys's memory passes, which widen their rows (opt_mem_widen) or
-# drop columns that are always 0 (opt_mem) before the words become flip-flops. The flip-flops then carry
-# the array's word and bit numbers with other contents: the netlist's u_ccp.out_entry[1][5] holds the
-# RTL's out_entry[2][5], and u_ingress.token_entry bits 32 to 39 hold the RTL's bits 48 to 55. Paired by
-# name, they would be compared with the wrong register.
-[[retimed]]
-registers = ["u_ccp.a_difference[*", "u_ccp.b_sum[*", "u_ccp.g_best[*", "u_ccp.g_index[*", "u_ccp.out_entry[*",
-  "u_ccp.total[*", "u_ingress.token_entry[*", "u_rdoq.u_response.entry[*"]
-reason = "the memory passes of synthesis regroup these arrays' words and columns before they are mapped to flip-flops"
