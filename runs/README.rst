@@ -364,3 +364,13 @@ that figure.
      - \-
      - \-
      - ``route-a0.rst``
+   * - syn2
+     - cf532bc, ``SYNTH_CANONICALIZE_TCL = flow/synth_memories.tcl``
+     - synthesis with memories mapped first, floorplan; ``signoff run --only rtl`` on it passed
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 51,819 (synthesis)
+     - ``route-a0.rst``
