@@ -93,6 +93,9 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_gates.tcl
 # points of placement density. Global placement keeps no padding, since it would raise its density
 # above PLACE_DENSITY.
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT ?= 1
+# Repair can leave a buffer over a 64x256 macro, up to 40 um from a free site, beyond the default reach of
+# 500 sites (27 um). One such buffer in u_tiles stopped detailed placement of the CI variant (DPL-0036).
+export DETAIL_PLACEMENT_ARGS ?= -max_displacement {100 100}
 export ASYNC_INPUTS = rst_n
 export SKIP_REPORT_METRICS ?= 1
 

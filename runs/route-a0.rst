@@ -970,3 +970,15 @@ So the memory passes were the whole cause. The flow now uses the hook and
 ``signoff/tq.toml`` no longer lists the arrays as retimed. The routed
 database of drt-a0-10 was synthesized without the hook, so its rtl check
 stays failed until the layout is rebuilt from the new netlist.
+
+The CI variant on the new synthesis
+-----------------------------------
+
+``make test-layout`` on the new synthesis stopped in detailed placement
+(DPL-0036) on one buffer, ``u_tiles/wire11546``, which repair had left at
+(337.1, 56.5) um over the tile RAM ``g_macro[0]``, more than the default
+reach of 500 sites (27 um) from a free site once the halo and the padding
+are counted. With ``DETAIL_PLACEMENT_ARGS = -max_displacement {100 100}``
+the same command passed: placement gates clean, ``signoff run --early``
+PARTIAL with 5 passed, the floorplan check 18 of 18 at 49.1% (42,685 um²)
+with its self-test, and the scan shift of all 16 chains.
