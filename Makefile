@@ -33,7 +33,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   "DONT_USE_CELLS=$(DONT_USE)"
 
 .PHONY: synth floorplan place cts grt-repair route finish early check check-selftest test test-rtl test-layout signoff-ci signoff picture clean \
-  reset-sim reset-sim-selftest scan-sim scan-sim-selftest
+  reset-sim reset-sim-selftest scan-sim scan-sim-selftest check-south-selftest
 
 synth:
 	@mkdir -p $(BUILD)
@@ -82,7 +82,7 @@ check: $(CHECK_ODB)
 	  --odb $(CHECK_ODB) --config flow/config.mk --stage $(CHECK_STAGE)
 
 # Flip one CCP macro in a scratch copy of the placed design, which the check must reject.
-check-selftest: $(PLACED)
+check-selftest: $(PLACED) check-south-selftest
 	@mkdir -p $(BUILD)/selftest
 	SOURCE_ODB=$(PLACED) TARGET_ODB=$(BUILD)/selftest/flipped.odb \
 	  $(OPENROAD) -no_splash -exit -threads 1 scripts/flip_macro.tcl
@@ -94,6 +94,39 @@ check-selftest: $(PLACED)
 	  echo "check-selftest: PASS, the check rejected the flipped macro"; \
 	else \
 	  echo "check-selftest: FAIL, the check did not reject the flipped macro"; exit 1; \
+	fi
+
+# Move scan_out[15] to 344 um in a scratch copy of the placed design. The check must then fail on the
+# south pin row, which the source passes, and on nothing else that the source passes.
+SOUTH_SELFTEST_ODB ?= $(PLACED)
+SOUTH_SELFTEST_STAGE ?= place
+SOUTH_SELFTEST_DIR = $(BUILD)/selftest/south
+
+check-south-selftest: $(SOUTH_SELFTEST_ODB)
+	@rm -rf $(SOUTH_SELFTEST_DIR) && mkdir -p $(SOUTH_SELFTEST_DIR)
+	SOURCE_ODB=$(SOUTH_SELFTEST_ODB) TARGET_ODB=$(SOUTH_SELFTEST_DIR)/moved.odb \
+	  $(OPENROAD) -no_splash -exit -threads 1 scripts/move_south_pin.tcl
+	@echo "check-south-selftest: checking the source database"; \
+	$(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py \
+	  --odb $(SOUTH_SELFTEST_ODB) --config flow/config.mk --stage $(SOUTH_SELFTEST_STAGE) \
+	  > $(SOUTH_SELFTEST_DIR)/source.log 2>&1; \
+	grep -E "^(PASS|FAIL) south pin row|^check_floorplan" $(SOUTH_SELFTEST_DIR)/source.log; \
+	if ! grep -q "^PASS south pin row:" $(SOUTH_SELFTEST_DIR)/source.log; then \
+	  echo "check-south-selftest: FAIL, the source database does not pass the south pin row"; exit 1; \
+	fi
+	@echo "check-south-selftest: checking the copy with the moved pin"; \
+	status=0; \
+	$(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py \
+	  --odb $(SOUTH_SELFTEST_DIR)/moved.odb --config flow/config.mk --stage $(SOUTH_SELFTEST_STAGE) \
+	  > $(SOUTH_SELFTEST_DIR)/moved.log 2>&1 || status=$$?; \
+	cat $(SOUTH_SELFTEST_DIR)/moved.log; \
+	grep -o "^FAIL [^:]*" $(SOUTH_SELFTEST_DIR)/source.log | sort > $(SOUTH_SELFTEST_DIR)/source.failed; \
+	grep -o "^FAIL [^:]*" $(SOUTH_SELFTEST_DIR)/moved.log | sort > $(SOUTH_SELFTEST_DIR)/moved.failed; \
+	added=$$(comm -13 $(SOUTH_SELFTEST_DIR)/source.failed $(SOUTH_SELFTEST_DIR)/moved.failed); \
+	if [ $$status -ne 0 ] && [ "$$added" = "FAIL south pin row" ]; then \
+	  echo "check-south-selftest: PASS, the check rejected scan_out[15] at 344 um and nothing else"; \
+	else \
+	  echo "check-south-selftest: FAIL, expected the south pin row alone to fail, got: $${added:-no new failure}"; exit 1; \
 	fi
 
 signoff-ci:

@@ -55,17 +55,21 @@ export SETUP_SLACK_MARGIN ?= 0
 export DIE_HEIGHT ?= 257.4
 export A0_WIDTH := $(shell awk "BEGIN { print $(DIE_HEIGHT) * 1.6 }")
 export DIE_WIDTH ?= $(A0_WIDTH)
+# Widest B0 outline: its die area limit of 98,200 um2 over the height of 257.4 um
+export B0_WIDTH ?= 381.5
 export CORE_MARGIN_UM ?= 1.08
 export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export CORE_AREA = $(CORE_MARGIN_UM) $(CORE_MARGIN_UM) \
   $(shell awk "BEGIN { print $(DIE_WIDTH) - $(CORE_MARGIN_UM), $(DIE_HEIGHT) - $(CORE_MARGIN_UM) }")
 export TARGET_UTILIZATION ?= 50
-export UTILIZATION_TOLERANCE ?= 5
+export UTILIZATION_TOLERANCE ?= 2
 # Placement removes the mapper's buffers anyway, so the floorplan skips its timing repair
 export REMOVE_ABC_BUFFERS = 1
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/pins.tcl
 export EAST_PIN_PITCH ?= 0.768
+# The south row must end west of the eastern tenth of A0 and of every B0 wider than 334 um
+export SOUTH_PIN_END_UM ?= 300
 
 # Macros
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macro_place.tcl

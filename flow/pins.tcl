@@ -58,10 +58,11 @@ set east_top [on_track [expr {($die_y0 + $die_y1 + $east_span) / 2.0}] $m4_offse
 place_row $east M4 east $die_x1 $east_top [expr {-$east_pitch}]
 puts "Pins: [llength $east] on the east edge at $east_pitch um"
 
-# South edge on M5: test, clock and reset between the keep-out and 85% of the A0 width
+# South edge on M5: test, clock and reset between the keep-out and SOUTH_PIN_END_UM
+# B0 keeps these pins where A0 has them, so the row ends west of the eastern tenth of both outlines.
 set south [list {*}[bits scan_in 16] rst_n test_mode scan_en clk {*}[bits scan_out 16]]
 set south_low [expr {$die_x0 + $keepout + 5.0}]
-set south_high [expr {$die_x0 + 0.85 * $::env(A0_WIDTH) - 5.0}]
+set south_high [expr {$die_x0 + $::env(SOUTH_PIN_END_UM)}]
 set south_pitch [expr {floor(($south_high - $south_low) / ([llength $south] - 1) / $m5_pitch) * $m5_pitch}]
 place_row $south M5 south $die_y0 [on_track $south_low $m5_offset $m5_pitch] $south_pitch
 puts "Pins: [llength $south] on the south edge at [format %.3f $south_pitch] um"

@@ -16,7 +16,8 @@ except ImportError:
 
 STAGES = ["floorplan", "place", "cts", "route", "final"]
 SETTINGS = [
-    "DIE_WIDTH", "DIE_HEIGHT", "A0_WIDTH", "EAST_PIN_PITCH", "MAX_ROUTING_LAYER",
+    "DIE_WIDTH", "DIE_HEIGHT", "A0_WIDTH", "B0_WIDTH", "EAST_PIN_PITCH", "SOUTH_PIN_END_UM",
+    "MAX_ROUTING_LAYER",
     "TARGET_UTILIZATION", "UTILIZATION_TOLERANCE", "TRANSPOSE_ORIENT", "SLVT_LIMIT_PCT",
     "SCAN_CHAINS", "SCAN_STITCH_STAGE",
 ]
@@ -199,13 +200,7 @@ def check_pins(report, block, dbu, die, keepout, settings):
     report.item("west pins above the keep-out", not low_west,
                 "all above" if not low_west else f"{len(low_west)} below {keepout[3]:.1f} um, first {low_west[0]}")
 
-    limit = 0.85 * float(settings["A0_WIDTH"])
-    outside = [name for name in SOUTH_PINS
-               if places[name][1][0] < keepout[2] or places[name][1][2] > limit]
-    span = [places[name][1][0] for name in SOUTH_PINS]
-    report.item("south pins between the keep-out and 85% of the A0 width", not outside,
-                f"{min(span):.2f} to {max(span):.2f} um, limits {keepout[2]:.2f} and {limit:.2f} um"
-                if not outside else f"{len(outside)} outside, first {outside[0]}")
+    check_south_row(report, places, die, keepout, settings)
 
     east = sorted(EAST_PINS, key=lambda name: -places[name][1][1])
     pitch = float(settings["EAST_PIN_PITCH"])
@@ -217,6 +212,25 @@ def check_pins(report, block, dbu, die, keepout, settings):
                 f"{len(east)} pins north to south at {pitch} um" if order_ok and pitch_ok else
                 (f"order breaks at {first_out}" if not order_ok else
                  f"pitch from {min(steps):.3f} to {max(steps):.3f} um, expected {pitch}"))
+
+
+def check_south_row(report, places, die, keepout, settings):
+    # B0 keeps the south pins of A0, so the row must clear the eastern tenth of both outlines
+    bounds = {
+        "row end": die[0] + float(settings["SOUTH_PIN_END_UM"]),
+        "B0 eastern tenth": die[0] + 0.9 * float(settings["B0_WIDTH"]),
+        "A0 eastern tenth": die[0] + 0.9 * float(settings["A0_WIDTH"]),
+    }
+    west = min(SOUTH_PINS, key=lambda name: places[name][1][0])
+    east = max(SOUTH_PINS, key=lambda name: places[name][1][2])
+    inside_keepout = [name for name in SOUTH_PINS if places[name][1][0] < keepout[2]]
+    past = {bound: [name for name in SOUTH_PINS if places[name][1][2] > limit] for bound, limit in bounds.items()}
+    limits = [f"keep-out {keepout[2]:.2f} um ({len(inside_keepout)} west of it)"]
+    limits += [f"{bound} {bounds[bound]:.2f} um ({len(names)} past it)" for bound, names in past.items()]
+    passed = not inside_keepout and not any(past.values())
+    report.item("south pin row", passed,
+                f"{west} from {places[west][1][0]:.2f} um to {east} at {places[east][1][2]:.2f} um, "
+                f"bounds {', '.join(limits)}")
 
 
 def pin_edge(inst, dbu):
