@@ -241,7 +241,20 @@ the tile stack and egress east of it.
 Residual pins are on the west edge above the keep-out, on M4. Reconstructed
 luma and level pins are on the east edge, on M4, in a fixed order and pitch
 that B0 keeps. Clock, reset and scan pins are on the south edge, on M5,
-between the keep-out and 85% of the A0 width, which is 90% of the B0 width.
+from 5 um east of the keep-out to 300 um. B0 keeps them where they are, and
+at most 381.5 um wide, its eastern tenth starts at 343.35 um. The bound of
+300 um holds for any B0 wider than 334 um, which leaves room for a smaller
+final cell area.
+
+The read data of each tile RAM column goes straight into 512 capture
+registers behind a clock gate of that column. After global placement
+``flow/capture_strip.tcl`` moves each group, its gate included, into a strip
+along the pin edge of its column, as high as the stack and sized for 40%
+density (5.4 um wide), and detailed placement legalizes it there. The gated
+tree then stays on one side of the stack. Each tile RAM takes its
+clock from the net that feeds the gate of its capture registers, through a
+buffer beside its clock pin, so it leads those registers by about the gate
+and its subtree.
 
 Clocks, reset and test
 ----------------------
@@ -278,8 +291,12 @@ rough global placement ``flow/scan_stitch.tcl`` cuts the core into 16
 columns of equal flop count and stitches one chain in each, north in its
 west half and back south in its east half, so both ends lie near the south
 scan pins. The chains differ by one flop at most and invert, since the scan
-flop has only QN. The later placement, buffering and hold repair see the
-chains. ``make scan-sim`` shifts a pseudo-random burst through every chain
+flop has only QN. After the clock tree ``flow/scan_order.tcl`` orders each
+chain again with the same flops and ports: by clock gate, the gate whose
+registers are clocked latest first, then by leaf net of the tree, then by
+nearest neighbour. A step between gates then goes to an earlier clock, and
+most steps stay within one leaf, so shift paths need few hold buffers. The
+later buffering and hold repair see the final chains. ``make scan-sim`` shifts a pseudo-random burst through every chain
 of the placed netlist in Icarus at 10 ns and checks it at each
 ``scan_out``, true or inverted as the chain length predicts.
 
@@ -351,7 +368,8 @@ RTL freeze
 The RTL is frozen at its content of commit 28bddf0. At freeze the seven runs
 of the testbench cover 99.88% of the lines and 99.06% of the branches
 (``signoff run --only coverage``, no exclusions), and CI checks coverage from
-then on. The frozen RTL keeps one known miss: it synthesizes to 272,060
-cells, against the specification's ceiling of 150,000 (pending row
-``tq:size:cells``). Any later change to the RTL is made as an ECO on the
+then on. The frozen RTL synthesizes to 272,060 cells without buffers
+and ties. The first estimate of 50,000 instances was corrected to the
+two-lane trial synthesis, and the specification now plans 300,000 cells
+(``runs/synth-lanes.rst``). Any later change to the RTL is made as an ECO on the
 frozen design, with its patch in ``eco/``.

@@ -90,6 +90,11 @@ export GPL_TIMING_DRIVEN ?= 1
 # congestion is judged at global routing instead.
 export GPL_ROUTABILITY_DRIVEN ?= 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+# Tile read capture registers moved beside their stack column after global placement, in a strip for 40% density
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/capture_strip.tcl
+export CAPTURE_REGION_DENSITY ?= 0.4
+# The placement stage does not see the floorplan's MACRO_ROWS_HALO_X, so it is passed on under this name
+export CAPTURE_STRIP_GAP_UM = $(MACRO_ROWS_HALO_X)
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_gates.tcl
 # One free site beside each cell in detailed placement, for pin access on M1 and M2. The first detailed
 # routing iteration of run drt-a0-10 left 26,703 of its 72,607 violations on M2 (22,206 end-of-line
@@ -127,6 +132,7 @@ export GRT_LAYER_ADJUST ?= M2 0.55 M3 0.4 M4 0.25 M5 0.1 M6 0.1 M7 0.1
 # working session; the first pass gives the routed database and GDS for a sign-off run, with the router's
 # violations left open and listed.
 export DETAILED_ROUTE_END_ITERATION ?= 0
+
 # ASAP7 has no antenna rules, and the platform no diode cell (GRT-0246), so the antenna repair rounds,
 # each of which reruns the router, are skipped.
 export SKIP_ANTENNA_REPAIR_POST_DRT ?= 1
