@@ -66,8 +66,63 @@ grt-repair: $(GRT_REPAIRED)
 route: cts
 	$(ORFS) route
 
-finish: route
+# Post-route repair on extracted parasitics (flow/eco.tcl)
+# The router's own database is kept as 5_2_route_drt.odb, the ECO reads it and its result takes the place of
+# 5_2_route.odb, so fill and the final stage start from it. A new route removes the kept copy.
+ROUTED = $(RESULTS)/5_2_route.odb
+ROUTED_DRT = $(RESULTS)/5_2_route_drt.odb
+
+eco: route
+	@test -f $(ROUTED_DRT) || cp $(ROUTED) $(ROUTED_DRT)
+	rm -f $(RESULTS)/5_2_eco.odb
+	ECO_INPUT=5_2_route_drt.odb $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	@test -f $(RESULTS)/5_2_eco.odb || { echo "eco: $(RESULTS)/5_2_eco.odb was not written"; exit 1; }
+	cp $(RESULTS)/5_2_eco.odb $(ROUTED)
+
+finish: eco
 	$(ORFS) finish
+
+# Detailed routing in sessions, each of which saves 5_2_route_part.odb for the next
+# A resumed router keeps the saved wires and starts from their open violations, but its schedule starts
+# again at iteration 0, and iterations 0 to 2 leave the wires as they are, so ROUTE_RESUME_END_ITERATION
+# must be above 2. The session that leaves no violation, or that runs with ROUTE_RESUME_END_ITERATION
+# empty (the whole schedule), also writes 5_2_route.odb for make finish. The first session ends after
+# iteration 2, an estimated four hours at the rates of runs drt-a0-8b and drt-a0-10.
+ROUTE_END_ITERATION ?= 2
+ROUTE_RESUME_END_ITERATION ?= 10
+ROUTE_PART = $(RESULTS)/5_2_route_part.odb
+ROUTE_SESSION_LOGS = $(wildcard $(LOGS)/5_2_route_session*.log)
+
+.PHONY: eco route-start route-resume route-table swap
+
+route-start: cts
+	$(ORFS) grt
+	rm -f $(ROUTE_PART) $(ROUTED) $(ROUTED_DRT) $(ROUTE_SESSION_LOGS)
+	ROUTE_INPUT=5_1_grt.odb ROUTE_LAST_ITERATION=$(ROUTE_END_ITERATION) \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_resume.tcl RUN_LOG_NAME_STEM=5_2_route_session1
+	@test -f $(ROUTE_PART) || { echo "route-start: $(ROUTE_PART) was not written"; exit 1; }
+
+route-resume:
+	@test -f $(ROUTE_PART) || { echo "route-resume: no saved route $(ROUTE_PART), run make route-start first"; exit 1; }
+	ROUTE_INPUT=5_2_route_part.odb ROUTE_LAST_ITERATION=$(ROUTE_RESUME_END_ITERATION) \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_resume.tcl \
+	  RUN_LOG_NAME_STEM=5_2_route_session$(words x $(ROUTE_SESSION_LOGS))
+
+# Time, memory and open violations of each router iteration, from the stock step's log or, with
+# ROUTE_LOG="$(LOGS)/5_2_route_session*.log", from the sessions
+ROUTE_LOG ?= $(LOGS)/5_2_route.log
+
+route-table:
+	awk -f scripts/route_table.awk $(ROUTE_LOG)
+
+# Detailed routing of A0 needs about 66 GB whatever the thread count (run drt-a0-8), so a 48 GB machine
+# routes with swap. Swap files and vm.swappiness do not survive a reboot, so run make swap (as root)
+# again after one.
+SWAP_GB ?= 40
+SWAP_FILE ?= /var/cache/swapfile
+
+swap:
+	SWAP_GB=$(SWAP_GB) SWAP_FILE=$(SWAP_FILE) scripts/swap.sh
 
 FINAL = $(RESULTS)/6_final.odb
 

@@ -105,6 +105,8 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT ?= 1
 # Repair can leave a buffer over a 64x256 macro, up to 40 um from a free site, beyond the default reach of
 # 500 sites (27 um). One such buffer in u_tiles stopped detailed placement of the CI variant (DPL-0036).
 export DETAIL_PLACEMENT_ARGS ?= -max_displacement {100 100}
+# The later stages do not see DETAIL_PLACEMENT_ARGS, so the project's hooks read it under this name
+export TQ_DETAIL_PLACEMENT_ARGS = $(DETAIL_PLACEMENT_ARGS)
 export ASYNC_INPUTS = rst_n
 export SKIP_REPORT_METRICS ?= 1
 
@@ -127,11 +129,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_report.tcl
 export GRT_LAYER_ADJUST ?= M2 0.55 M3 0.4 M4 0.25 M5 0.1 M6 0.1 M7 0.1
 
-# Detailed routing ends after its first iteration (iterations count from 0). At 300,000 cells one
-# iteration takes one to two hours and about 66 GB (run drt-a0-8), so a full route does not fit in a
-# working session; the first pass gives the routed database and GDS for a sign-off run, with the router's
-# violations left open and listed.
-export DETAILED_ROUTE_END_ITERATION ?= 0
+# Detailed routing runs the router's whole schedule of up to 64 iterations and ends early when no
+# violation is left. At 300,000 cells an iteration takes half an hour to two hours (runs drt-a0-10 and
+# drt-a0-8), and the router needs about 66 GB, so a 48 GB machine routes with swap (make swap). A route
+# that does not fit in a working session is split with make route-start and make route-resume.
 
 # ASAP7 has no antenna rules, and the platform no diode cell (GRT-0246), so the antenna repair rounds,
 # each of which reruns the router, are skipped.

@@ -58,10 +58,10 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 repair_design_helper
-detailed_placement
+detailed_placement {*}$::env(TQ_DETAIL_PLACEMENT_ARGS)
 grt_repair_report "after repair_design"
 repair_timing_helper
-detailed_placement
+detailed_placement {*}$::env(TQ_DETAIL_PLACEMENT_ARGS)
 grt_repair_report "after repair_timing"
 
 # Delay chains on the pins that repair_timing leaves missing hold, with these parasitics kept

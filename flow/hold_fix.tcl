@@ -60,7 +60,7 @@ foreach entry $hold_todo {
   incr hold_pins
 }
 puts "hold_fix: $hold_prefix, $hold_buffers buffers on $hold_pins pins, $hold_left pins left"
-detailed_placement
+detailed_placement {*}$::env(TQ_DETAIL_PLACEMENT_ARGS)
 if {!$hold_keep} {
   estimate_parasitics -placement
 }

@@ -49,6 +49,97 @@ proc tq_nearest_sink_distance {net x y} {
   return $best
 }
 
+# Find the clock gate above a register, through the buffers of the tree
+proc tq_gate_above {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $driver
+    }
+    if {![string match BUF* $master]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Tell whether every register below a clock gate takes its D from a macro
+proc tq_capture_only {gate} {
+  set todo [list [[$gate findITerm GCLK] getNet]]
+  set registers 0
+  while {[llength $todo]} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} {
+          lappend todo $out
+        }
+        continue
+      }
+      set data [$inst findITerm D]
+      if {$data eq "NULL"} continue
+      set source ""
+      if {[$data getNet] ne "NULL"} {
+        foreach driver [[$data getNet] getITerms] {
+          if {[$driver isOutputSignal]} {
+            set source [$driver getInst]
+          }
+        }
+      }
+      if {$source eq "" || ![[$source getMaster] isBlock]} {
+        return 0
+      }
+      incr registers
+    }
+  }
+  return [expr {$registers > 0}]
+}
+
+# Find the gate of the registers that capture a macro's read data, where that gate clocks nothing else
+proc tq_capture_gate {macro} {
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      set inst [$load getInst]
+      if {[$inst findITerm CLK] eq "NULL" || [[$inst getMaster] isBlock]} continue
+      set gate [tq_gate_above $inst]
+      if {$gate ne "" && [tq_capture_only $gate]} {
+        return $gate
+      }
+      return ""
+    }
+  }
+  return ""
+}
+
+# Add a buffer at a macro clock pin, fed from a net of the tree
+proc tq_hang_macro_clock {block master iterm parent index} {
+  lassign [$iterm getAvgXY] ok px py
+  set buffer [odb::dbInst_create $block $master "clkbuf_macro_$index"]
+  set net [odb::dbNet_create $block "clknet_macro_$index"]
+  $net setSigType CLOCK
+  $buffer setLocation [expr {int($px)}] [expr {int($py)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+}
+
 # Hang the SRAM clock pins on the register tree
 # Each pin that pre_cts.tcl took off gets a buffer of its own beside it. The buffer's input joins the net
 # that feeds the driver of the leaf net whose nearest sink lies closest to the pin, so the pin is clocked
@@ -68,8 +159,23 @@ foreach entry $::tq_macro_clock_pins {
   if {![llength $leaves]} {
     error "post_cts: the tree of $root_name has no leaf net"
   }
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set macro [$block findInst $inst_name]
+  set iterm [$macro findITerm $pin_name]
   lassign [$iterm getAvgXY] ok px py
+
+  # Clock a tile RAM beside the gate of its capture registers
+  # Its read data goes straight into registers behind that gate, so the RAM takes its clock from the net
+  # that feeds the gate and leads those registers by about the gate and its subtree.
+  set gate [tq_capture_gate $macro]
+  if {$gate ne ""} {
+    set parent [[$gate findITerm CLK] getNet]
+    tq_hang_macro_clock $block $macro_buffer $iterm $parent $count
+    puts [format "post_cts: %s/%s on clkbuf_macro_%d from %s, the clock of %s" $inst_name $pin_name $count \
+      [$parent getName] [$gate getName]]
+    incr count
+    continue
+  }
+
   set best ""
   set best_d 0
   foreach net $leaves {
@@ -91,22 +197,14 @@ foreach entry $::tq_macro_clock_pins {
     error "post_cts: no net feeds the driver of [$best getName]"
   }
 
-  # Add the buffer at the pin
-  set buffer [odb::dbInst_create $block $macro_buffer "clkbuf_macro_$count"]
-  set net [odb::dbNet_create $block "clknet_macro_$count"]
-  $net setSigType CLOCK
-  $buffer setLocation [expr {int($px)}] [expr {int($py)}]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
+  tq_hang_macro_clock $block $macro_buffer $iterm $parent $count
   puts [format "post_cts: %s/%s on clkbuf_macro_%d from %s, leaf %s has a sink %.1f um away" $inst_name $pin_name \
     $count [$parent getName] [$best getName] [expr {$best_d / double($dbu)}]]
   incr count
 }
 
 global_connect
-detailed_placement
+detailed_placement {*}$::env(TQ_DETAIL_PLACEMENT_ARGS)
 
 # Read the constraints again
 # The tree is built, so port budgets now count from the registers' mean clock arrival.
@@ -120,17 +218,21 @@ read_sdc $::env(TQ_SDC)
 # Repeat the clock nets whose loads lie far to one side of their driver (flow/clock_repeat.tcl)
 source $::env(PROJECT_DIR)/flow/clock_repeat.tcl
 global_connect
-detailed_placement
+detailed_placement {*}$::env(TQ_DETAIL_PLACEMENT_ARGS)
+
+# Order the scan chains by clock branch (flow/scan_order.tcl)
+set_propagated_clock [all_clocks]
+source $::env(PROJECT_DIR)/flow/scan_order.tcl
 
 # Repair design and timing against them
 # The flow's mode leaves the scan enable free, so repair_design buffers it here. A trial of the later stages can set POST_CTS_REPAIR to 0 to leave the repair out.
 if {![info exists ::env(POST_CTS_REPAIR)] || $::env(POST_CTS_REPAIR)} {
   estimate_parasitics -placement
   repair_design_helper
-  detailed_placement
+  detailed_placement {*}$::env(TQ_DETAIL_PLACEMENT_ARGS)
   estimate_parasitics -placement
   repair_timing_helper
-  detailed_placement
+  detailed_placement {*}$::env(TQ_DETAIL_PLACEMENT_ARGS)
 }
 
 # Delay chains on the pins that still miss hold (flow/hold_fix.tcl)
