@@ -374,3 +374,54 @@ that figure.
      - \-
      - 51,819 (synthesis)
      - ``route-a0.rst``
+   * - place-a0-13 (first attempt)
+     - a5f28dd, capture regions at the floorplan
+     - global placement diverged (GPL-0307), the capture regions at a target density of -0.04
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``route-a0.rst``
+   * - place-a0-13
+     - b5eb3bd, synthesis syn2
+     - placement with the capture strips and the south row ending at 300 um, gates clean
+     - -154.1
+     - -14.2
+     - -14.0
+     - \-
+     - \-
+     - \-
+     - ``route-a0.rst``
+   * - cts-a0-13
+     - ff3975a
+     - clock tree, tile RAMs on their capture gates' nets, scan chains ordered by gate and leaf, repair
+       (7,047 hold buffers)
+     - -45.6
+     - \-
+     - +9.8
+     - \-
+     - \-
+     - \-
+     - ``route-a0.rst``
+   * - grt-repair-a0-13
+     - ff3975a
+     - repair stage on global-route parasitics, 2,615 hold buffers legalized, database written
+     - -382.3 before, -31.5 after (stage's SPEF)
+     - \-
+     - -93.6 before, +2.9 after
+     - 0 after 28 extra iterations
+     - \-
+     - \-
+     - ``route-a0.rst``
+   * - eco-t
+     - ff3975a ``flow/eco.tcl`` up to rerouting, on the routed database of drt-a0-10
+     - extraction, repair_design, repair_timing and hold chains on the extracted parasitics; no rerouting
+     - -226.1 before, -0.1 after (extracted, new cells on estimates)
+     - \-
+     - -204.1 before, +10.0 after
+     - \-
+     - \-
+     - \-
+     - ``route-a0.rst``
