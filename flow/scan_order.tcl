@@ -82,12 +82,27 @@ proc scan_nearest_path {points start} {
   return [list $path $here]
 }
 
+# Count the loads of a net, ports included
+proc scan_load_count {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 # Trace each chain back from its scan-out port
+# The scan-out end moves to the new last flop at the last pin of the path that serves scan-out alone. A
+# buffer nearer the old last flop can also drive that flop's functional loads (seen on cts-a0-13, where
+# moving it rewired 18 functional pins), so it stays where it is.
 set chains {}
 set hops_before [dict create gate 0 leaf 0 wire 0]
 for {set index 0} {$index < $chain_count} {incr index} {
   set port [$block findBTerm "scan_out\[$index\]"]
   set out_sink $port
+  set exclusive 1
   set net [$port getNet]
   set flops {}
   while 1 {
@@ -100,8 +115,12 @@ for {set index 0} {$index < $chain_count} {incr index} {
     }
     set inst [$driver getInst]
     if {[scan_is_buffer $inst]} {
-      if {![llength $flops]} {
-        set out_sink [$inst findITerm A]
+      if {![llength $flops] && $exclusive} {
+        if {[scan_load_count $net] == 1} {
+          set out_sink [$inst findITerm A]
+        } else {
+          set exclusive 0
+        }
       }
       set net [[$inst findITerm A] getNet]
       continue
