@@ -184,6 +184,68 @@ check-south-selftest: $(SOUTH_SELFTEST_ODB)
 	  echo "check-south-selftest: FAIL, expected the south pin row alone to fail, got: $${added:-no new failure}"; exit 1; \
 	fi
 
+# Pins and netlist of B0 against those of A0 (scripts/compare_pins.py)
+PINS_A0_ODB ?= $(BUILD)/flow/results/asap7/tq/a0/6_final.odb
+PINS_B0_ODB ?= $(BUILD)/flow/results/asap7/tq/b0/6_final.odb
+PINS_DIR = $(BUILD)/pins
+
+.PHONY: pins pins-selftest pins-selftest-source pins-west-selftest pins-east-selftest
+
+# The databases are not prerequisites, so that a missing one fails each item of the comparison
+pins:
+	@mkdir -p $(PINS_DIR)
+	$(OPENROAD) -python -no_splash -exit scripts/compare_pins.py \
+	  --a0 $(PINS_A0_ODB) --b0 $(PINS_B0_ODB) --report $(PINS_DIR)/compare_pins.txt
+
+# Compare a database with copies of itself, one with res_data[0] one M4 track north and one with
+# rec_data[0] and rec_data[1] swapped. The source must pass every item against itself, and each copy
+# must fail on its own item alone (west pins, east pin order).
+PINS_SELFTEST_ODB ?= $(PLACED)
+PINS_SELFTEST_DIR = $(BUILD)/selftest/pins
+
+pins-selftest: pins-west-selftest pins-east-selftest
+
+pins-selftest-source: $(PINS_SELFTEST_ODB)
+	@rm -rf $(PINS_SELFTEST_DIR) && mkdir -p $(PINS_SELFTEST_DIR)
+	@echo "pins-selftest: comparing the source database with itself"; \
+	status=0; \
+	$(OPENROAD) -python -no_splash -exit scripts/compare_pins.py \
+	  --a0 $(PINS_SELFTEST_ODB) --b0 $(PINS_SELFTEST_ODB) > $(PINS_SELFTEST_DIR)/source.log 2>&1 || status=$$?; \
+	grep -E "^(PASS|FAIL) |^compare_pins" $(PINS_SELFTEST_DIR)/source.log; \
+	if [ $$status -ne 0 ] || grep -q "^FAIL " $(PINS_SELFTEST_DIR)/source.log; then \
+	  echo "pins-selftest: FAIL, the source database does not pass the comparison with itself"; exit 1; \
+	fi
+
+pins-west-selftest: pins-selftest-source
+	SOURCE_ODB=$(PINS_SELFTEST_ODB) TARGET_ODB=$(PINS_SELFTEST_DIR)/west.odb \
+	  $(OPENROAD) -no_splash -exit -threads 1 scripts/move_west_pin.tcl
+	@echo "pins-west-selftest: comparing the source with the copy with the moved west pin"; \
+	status=0; \
+	$(OPENROAD) -python -no_splash -exit scripts/compare_pins.py \
+	  --a0 $(PINS_SELFTEST_ODB) --b0 $(PINS_SELFTEST_DIR)/west.odb > $(PINS_SELFTEST_DIR)/west.log 2>&1 || status=$$?; \
+	cat $(PINS_SELFTEST_DIR)/west.log; \
+	failed=$$(grep -o "^FAIL [^:]*" $(PINS_SELFTEST_DIR)/west.log | sed "s/^FAIL //" | paste -sd, -); \
+	if [ $$status -ne 0 ] && [ "$$failed" = "west pins" ]; then \
+	  echo "pins-west-selftest: PASS, the comparison rejected res_data[0] one track north and nothing else"; \
+	else \
+	  echo "pins-west-selftest: FAIL, expected the west pins alone to fail, got: $${failed:-no failure}"; exit 1; \
+	fi
+
+pins-east-selftest: pins-selftest-source
+	SOURCE_ODB=$(PINS_SELFTEST_ODB) TARGET_ODB=$(PINS_SELFTEST_DIR)/east.odb \
+	  $(OPENROAD) -no_splash -exit -threads 1 scripts/swap_east_pins.tcl
+	@echo "pins-east-selftest: comparing the source with the copy with swapped east pins"; \
+	status=0; \
+	$(OPENROAD) -python -no_splash -exit scripts/compare_pins.py \
+	  --a0 $(PINS_SELFTEST_ODB) --b0 $(PINS_SELFTEST_DIR)/east.odb > $(PINS_SELFTEST_DIR)/east.log 2>&1 || status=$$?; \
+	cat $(PINS_SELFTEST_DIR)/east.log; \
+	failed=$$(grep -o "^FAIL [^:]*" $(PINS_SELFTEST_DIR)/east.log | sed "s/^FAIL //" | paste -sd, -); \
+	if [ $$status -ne 0 ] && [ "$$failed" = "east pin order" ]; then \
+	  echo "pins-east-selftest: PASS, the comparison rejected rec_data[0] and rec_data[1] swapped and nothing else"; \
+	else \
+	  echo "pins-east-selftest: FAIL, expected the east pin order alone to fail, got: $${failed:-no failure}"; exit 1; \
+	fi
+
 signoff-ci:
 	@mkdir -p $(BUILD)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff-ci

@@ -326,6 +326,62 @@ The static IR drop must stay within 2% of the supply on each rail, 14 mV at
 the typical corner's 0.7 V. The macros alone draw 32 mW (3 mW for each 64x256
 and 2 mW for each 128x64 macro).
 
+Implementation flow
+-------------------
+
+The flow is OpenROAD-flow-scripts with the project's hooks in ``flow/``. Each
+stage writes its database under ``build/flow/results/asap7/tq/a0`` and the
+next one starts from it, so a rebuild that is cut off restarts at the stage
+that did not finish. The times below are those of the rebuild a0-13 on 8
+threads (14 for routing) and, where it has not run yet, of the first full
+pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Make target
+     - Time
+   * - Synthesis, memories mapped first
+     - ``make synth``
+     - 10 min (syn2)
+   * - Floorplan, macros, taps, grid
+     - ``make floorplan``
+     - 2 min
+   * - Placement, scan stitching, capture strips
+     - ``make place``
+     - 24 min (place-a0-13)
+   * - Clock tree, tile RAM clocks, scan order, repair
+     - ``make cts``
+     - 23 min (cts-a0-13)
+   * - Repair on global-route parasitics
+     - ``make grt-repair`` (part of ``make cts``)
+     - 42 min (grt-repair-a0-13)
+   * - Global routing
+     - ``make route``
+     - see ``runs/route-a0.rst``
+   * - Detailed routing, first iteration
+     - ``make route`` or ``make route-start``
+     - 39 min (drt-a0-10, 14 threads)
+   * - Repair on extracted parasitics
+     - ``make eco``
+     - not run to the end
+   * - Fill, final report, GDS
+     - ``make finish``
+     - 18 min (drt-a0-10)
+   * - Sign-off run
+     - ``make signoff``
+     - 2 h 20 min (drt-a0-10)
+
+Detailed routing needs about 66 GB, so a 48 GB machine routes with swap
+(``make swap``). Its later iterations have not been timed at full size. A
+route that does not fit in one working session is split: ``make
+route-start`` routes the global-route database up to a set iteration and
+saves it, and each ``make route-resume`` continues from the saved wires and
+their open violations. A resumed router starts its schedule again at
+iteration 0, and its first three iterations leave the wires as they are, so
+every session pays for pin access and those idle iterations again.
+
 Verification
 ------------
 
