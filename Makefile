@@ -246,6 +246,45 @@ pins-east-selftest: pins-selftest-source
 	  echo "pins-east-selftest: FAIL, expected the east pin order alone to fail, got: $${failed:-no failure}"; exit 1; \
 	fi
 
+# Views of each outline for the chip team, from its final database, in $(BUILD)/views/<variant>
+VIEWS_VARIANTS ?= a0 b0
+VIEWS_MODES = func shift
+VIEWS_DIR = $(abspath $(BUILD))/views/$(VARIANT)
+VIEWS_RUN = VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(VIEWS_DIR)/tq_top_func.sdc \
+  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl
+
+.PHONY: views views-variant
+
+views:
+	@failed=""; \
+	for variant in $(VIEWS_VARIANTS); do \
+	  $(MAKE) --no-print-directory views-variant VARIANT=$$variant || failed="$$failed $$variant"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make views: FAIL for$$failed"; exit 1; fi; \
+	echo "make views: written for $(VIEWS_VARIANTS)"
+
+# Each mode's SDC is its constraints file with tq.sdc inlined, read as after the clock tree. Each Liberty
+# model is written in a session with its own corner alone (scripts/write_views.tcl), and the first
+# session also writes the LEF abstract and the netlist.
+views-variant:
+	@test -f $(FINAL) || { echo "views: $(VARIANT) has no final database $(FINAL)"; exit 1; }
+	@test -f $(RESULTS)/6_final.gds || { echo "views: $(VARIANT) has no final GDS $(RESULTS)/6_final.gds"; exit 1; }
+	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
+	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/tq_top.gds
+	for mode in $(VIEWS_MODES); do \
+	  sed -e '1a set ::clock_tree_built 1' -e '/^source .*tq\.sdc\]$$/{r constraints/tq.sdc' -e 'd;}' \
+	    constraints/$$mode.sdc > $(VIEWS_DIR)/tq_top_$$mode.sdc; \
+	done
+	VIEWS_CORNER=ss VIEWS_LAYOUT=1 $(VIEWS_RUN) RUN_LOG_NAME_STEM=views_ss
+	VIEWS_CORNER=ff VIEWS_LAYOUT=0 $(VIEWS_RUN) RUN_LOG_NAME_STEM=views_ff
+	@missing=""; \
+	for file in tq_top.gds tq_top.lef tq_top.v tq_top_ss.lib tq_top_ff.lib tq_top_ss.spef tq_top_ff.spef \
+	  $(foreach mode,$(VIEWS_MODES),tq_top_$(mode).sdc); do \
+	  test -s $(VIEWS_DIR)/$$file || missing="$$missing $$file"; \
+	done; \
+	if [ -n "$$missing" ]; then echo "views: $(VARIANT) is missing$$missing"; exit 1; fi; \
+	ls -l $(VIEWS_DIR)
+
 signoff-ci:
 	@mkdir -p $(BUILD)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff-ci
