@@ -33,6 +33,10 @@ file delete -force $spef
 estimate_parasitics -global_routing -spef_file $spef
 grt_repair_report "global route before repair"
 
+# Print the worst paths for the run record
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -fields {slew cap fanout} -digits 1
+
 # The parasitics of every net as routed, and placement estimates for the nets that repair changes
 set spef_files [lsort [glob -nocomplain $::env(RESULTS_DIR)/4_2_grt*.spef]]
 if {![llength $spef_files]} {
@@ -69,6 +73,8 @@ set ::hold_fix_prefix hold_grt
 set ::hold_fix_keep_parasitics 1
 source $::env(PROJECT_DIR)/flow/hold_fix.tcl
 grt_repair_report "after hold chains"
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -fields {slew cap fanout} -digits 1
 
 check_placement -verbose
 orfs_write_db $::env(RESULTS_DIR)/4_2_grt_repair.odb
