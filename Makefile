@@ -35,10 +35,15 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 .PHONY: synth floorplan place cts grt-repair route finish early check check-selftest test test-rtl test-layout signoff-ci signoff picture clean \
   reset-sim reset-sim-selftest scan-sim scan-sim-selftest check-south-selftest
 
+ifeq ($(VARIANT),b0)
+synth: b0-netlist
+	$(ORFS) synth
+else
 synth:
 	@mkdir -p $(BUILD)
 	$(ORFS) synth
 	@grep -E "Chip area|cells$$" $(WORK_HOME)/reports/asap7/tq/$(VARIANT)/synth_stat.txt | tail -2
+endif
 
 floorplan: synth
 	$(ORFS) floorplan
@@ -183,6 +188,35 @@ check-south-selftest: $(SOUTH_SELFTEST_ODB)
 	else \
 	  echo "check-south-selftest: FAIL, expected the south pin row alone to fail, got: $${added:-no new failure}"; exit 1; \
 	fi
+
+# B0 outline
+# B0 places and routes A0's final netlist, scan chains included, in a narrower die of the same height.
+# Build A0 to its final database, then run make b0-outline and make floorplan VARIANT=b0, and go on
+# with make place, make cts, make route and make finish, each with VARIANT=b0. make b0-outline sizes
+# the die for B0_UTILIZATION on A0's cell area and writes its width to $(BUILD)/b0_outline.mk, which
+# flow/b0.mk reads. The synthesis step of B0 only copies the netlist that make b0-netlist writes.
+B0_A0_RESULTS = $(WORK_HOME)/results/asap7/tq/a0
+B0_A0_ODB ?= $(B0_A0_RESULTS)/6_final.odb
+B0_RESULTS = $(WORK_HOME)/results/asap7/tq/b0
+export B0_OUTLINE = $(abspath $(BUILD))/b0_outline.mk
+export B0_NETLIST = $(abspath $(BUILD))/b0/tq_top.v
+
+.PHONY: b0-outline b0-netlist
+
+b0-outline:
+	$(OPENROAD) -python -no_splash -exit scripts/b0_outline.py \
+	  --odb $(B0_A0_ODB) --config flow/config.mk --out $(B0_OUTLINE)
+
+# The taps are left out, since the floorplan of B0 inserts its own
+$(B0_NETLIST): $(B0_A0_ODB)
+	@mkdir -p $(dir $@)
+	SOURCE_ODB=$(B0_A0_ODB) TARGET_NETLIST=$@ REMOVE_CELLS="TAPCELL* FILLER* DECAP*" \
+	  $(OPENROAD) -no_splash -exit -threads 1 scripts/write_netlist.tcl
+
+b0-netlist: $(B0_NETLIST)
+	@test -f $(B0_A0_RESULTS)/scan_chains.txt || { echo "b0-netlist: A0 has no scan chain list"; exit 1; }
+	@mkdir -p $(B0_RESULTS)
+	cp $(B0_A0_RESULTS)/scan_chains.txt $(B0_RESULTS)/scan_chains.txt
 
 # Pins and netlist of B0 against those of A0 (scripts/compare_pins.py)
 PINS_A0_ODB ?= $(BUILD)/flow/results/asap7/tq/a0/6_final.odb

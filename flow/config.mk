@@ -57,6 +57,8 @@ export A0_WIDTH := $(shell awk "BEGIN { print $(DIE_HEIGHT) * 1.6 }")
 export DIE_WIDTH ?= $(A0_WIDTH)
 # Widest B0 outline: its die area limit of 98,200 um2 over the height of 257.4 um
 export B0_WIDTH ?= 381.5
+# B0 is sized for this utilization on the cell area of A0's final database (make b0-outline)
+export B0_UTILIZATION ?= 55
 export CORE_MARGIN_UM ?= 1.08
 export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export CORE_AREA = $(CORE_MARGIN_UM) $(CORE_MARGIN_UM) \
@@ -142,3 +144,8 @@ export SKIP_ANTENNA_REPAIR_POST_DRT ?= 1
 export SLVT_LIMIT_PCT = 32
 export SCAN_CHAINS = 16
 export SCAN_STITCH_STAGE = place
+
+# B0 outline, from A0's final netlist (flow/b0.mk)
+ifeq ($(or $(FLOW_VARIANT),$(VARIANT)),b0)
+include $(PROJECT_DIR)/flow/b0.mk
+endif

@@ -45,4 +45,9 @@ foreach row $site_rows {
 }
 puts "Keep-out: [llength $site_rows] rows shortened"
 
-source $::env(PROJECT_DIR)/flow/scan_swap.tcl
+# Swap in the scan flops, unless the netlist already has them
+if {[env_var_equals FROZEN_NETLIST 1]} {
+  puts "Scan swap: skipped, the netlist is frozen with its scan flops"
+} else {
+  source $::env(PROJECT_DIR)/flow/scan_swap.tcl
+}

@@ -222,7 +222,11 @@ detailed_placement {*}$::env(TQ_DETAIL_PLACEMENT_ARGS)
 
 # Order the scan chains by clock branch (flow/scan_order.tcl)
 set_propagated_clock [all_clocks]
-source $::env(PROJECT_DIR)/flow/scan_order.tcl
+if {[env_var_equals FROZEN_NETLIST 1]} {
+  puts "Scan order: skipped, the netlist is frozen with its chains"
+} else {
+  source $::env(PROJECT_DIR)/flow/scan_order.tcl
+}
 
 # Repair design and timing against them
 # The flow's mode leaves the scan enable free, so repair_design buffers it here. A trial of the later stages can set POST_CTS_REPAIR to 0 to leave the repair out.

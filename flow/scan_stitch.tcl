@@ -33,6 +33,13 @@ if {$unplaced > 0} {
     -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
 }
 
+# Keep the chains of a frozen netlist as they are
+# Its scan_chains.txt comes with the netlist (make b0-netlist).
+if {[env_var_equals FROZEN_NETLIST 1]} {
+  puts "Scan stitch: skipped, the netlist is frozen with its chains"
+  return
+}
+
 # Order a strip of flops in bands, alternating the direction from band to band
 # A band of height h in a strip of d flops per unit area puts neighbours about 1 / (d h) + h / 3 apart,
 # which is least at h = sqrt(3 / d).
