@@ -425,3 +425,23 @@ that figure.
      - \-
      - \-
      - ``route-a0.rst``
+   * - cts-a0-14
+     - cee5163
+     - cts-a0-13 again with the corrected scan-out end of the scan order
+     - -45.6
+     - \-
+     - +9.8
+     - \-
+     - \-
+     - \-
+     - ``route-a0.rst``
+   * - grt-repair-a0-14
+     - cee5163
+     - repair stage, 2,235 hold buffers and 4 in chains legalized, database written
+     - -366.1 before, -77.5 after (stage's SPEF)
+     - \-
+     - -114.1 before, +1.7 after
+     - 0 after 22 extra iterations
+     - \-
+     - \-
+     - ``route-a0.rst``
