@@ -3,12 +3,17 @@
 # Each capture register takes its D straight from a tile RAM's read data and is clocked by a gate of its
 # own stack column. Left free, the placer spread one column's registers over both sides of the stack, so
 # the gated tree crossed the stack and clocked them 400 ps after the RAMs (run cts-a0-12). After global
-# placement each group, its gate included, is moved into a strip along the pin edge of its column, sized
-# for CAPTURE_REGION_DENSITY, and detailed placement legalizes it there. No later stage runs global
+# placement each group, its gate included, is moved into a strip beside the stack, sized for
+# CAPTURE_REGION_DENSITY, and detailed placement legalizes it there. No later stage runs global
 # placement, so the registers stay within a few sites of the strip. An exclusive region would hold them
 # exactly, but global placement counted the keep-out against each region's free area and diverged
 # (GPL-0302, GPL-0307), and detailed placement crashed in its padding check on grouped cells (place-a0-13).
-
+#
+# Both strips go on the side of the stack that faces the middle of the core, where the capture mux and
+# the trellis are, and the read data of the other column crosses the stack. The read data has most of a
+# cycle after the RAM's clock-to-output, while the registers' outputs feed the mux within the cycle. With
+# the east column's strip on its pin side, the 512 mux inputs crossed the stack and set the worst setup
+# path (-467 ps at global route, grt-a0-14).
 set block [ord::get_db_block]
 set capture_density [expr {[info exists ::env(CAPTURE_REGION_DENSITY)] ? $::env(CAPTURE_REGION_DENSITY) : 0.4}]
 set rows_halo $::env(CAPTURE_STRIP_GAP_UM)
@@ -50,10 +55,32 @@ if {[llength $capture_groups] != 2} {
   utl::error FLW 905 "Expected two tile capture gates, found [llength $capture_groups]"
 }
 
+# Find the stack and the side that faces the middle of the core, where the registers' outputs are read
+# The first level of the capture mux follows its registers in global placement, so the loads of the
+# registers themselves do not show which side the data goes to.
+set stack_macros [lsort -unique [concat {*}[lmap group $capture_groups {lindex $group 2}]]]
+set stack_x0 [tcl::mathfunc::min {*}[lmap macro $stack_macros {[$macro getBBox] xMin}]]
+set stack_x1 [tcl::mathfunc::max {*}[lmap macro $stack_macros {[$macro getBBox] xMax}]]
+set core [$block getCoreArea]
+set side [expr {$stack_x0 + $stack_x1 > [$core xMin] + [$core xMax] ? "west" : "east"}]
+set ordered {}
 foreach group $capture_groups {
   lassign $group gate flops macros
 
-  # Find the pin edge and the height of the column
+  # Put the group whose pins face that side next to the stack
+  set facing [expr {([[lindex $macros 0] getOrient] eq "R0") == ($side eq "west")}]
+  lappend ordered [list [expr {!$facing}] $group]
+}
+set ordered [lsort -index 0 -integer $ordered]
+set halo [ord::microns_to_dbu $rows_halo]
+set next_west [expr {$stack_x0 - $halo}]
+set next_east [expr {$stack_x1 + $halo}]
+
+foreach entry $ordered {
+  lassign $entry outer group
+  lassign $group gate flops macros
+
+  # Find the height of the column
   set orients [lsort -unique [lmap macro $macros {$macro getOrient}]]
   if {[llength $orients] != 1} {
     utl::error FLW 906 "Capture gate [$gate getName] clocks registers of both stack columns"
@@ -66,13 +93,14 @@ foreach group $capture_groups {
     incr area [expr {([$master getWidth] + 2 * $site_width) * [$master getHeight]}]
   }
   set width [expr {int(ceil($area / $capture_density / ($y1 - $y0) / $site_width)) * $site_width}]
-  set halo [ord::microns_to_dbu $rows_halo]
-  if {$orients eq "R0"} {
-    set x1 [expr {[tcl::mathfunc::min {*}[lmap macro $macros {[$macro getBBox] xMin}]] - $halo}]
+  if {$side eq "west"} {
+    set x1 $next_west
     set x0 [expr {$x1 - $width}]
+    set next_west $x0
   } else {
-    set x0 [expr {[tcl::mathfunc::max {*}[lmap macro $macros {[$macro getBBox] xMax}]] + $halo}]
+    set x0 $next_east
     set x1 [expr {$x0 + $width}]
+    set next_east $x1
   }
 
   # Move each register level with the RAM pin that drives it, in columns across the strip
@@ -90,7 +118,7 @@ foreach group $capture_groups {
 
   # Put the gate in the middle of its registers
   $gate setLocation [expr {($x0 + $x1) / 2}] [expr {$sum_y / [llength $flops]}]
-  puts [format "Capture strip of %s: %d registers in %.2f x %.2f um at (%.2f, %.2f)" [$gate getName] \
-    [llength $flops] [ord::dbu_to_microns [expr {$x1 - $x0}]] [ord::dbu_to_microns [expr {$y1 - $y0}]] \
+  puts [format "Capture strip of %s: %d registers, %s of the stack, in %.2f x %.2f um at (%.2f, %.2f)" \
+    [$gate getName] [llength $flops] $side [ord::dbu_to_microns [expr {$x1 - $x0}]] [ord::dbu_to_microns [expr {$y1 - $y0}]] \
     [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0]]
 }
