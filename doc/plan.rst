@@ -249,9 +249,11 @@ final cell area.
 The read data of each tile RAM column goes straight into 512 capture
 registers behind a clock gate of that column. After global placement
 ``flow/capture_strip.tcl`` moves each group, its gate included, into a strip
-along the pin edge of its column, as high as the stack and sized for 40%
-density (5.4 um wide), and detailed placement legalizes it there. The gated
-tree then stays on one side of the stack. Each tile RAM takes its
+as high as the stack and sized for 40% density (5.4 um wide), and detailed
+placement legalizes it there. Both strips lie on the side of the stack that
+faces the middle of the core, where the capture mux and the trellis are, so
+each gated tree stays on one side of the stack and the read data of the
+east column, which has most of a cycle, crosses the stack. Each tile RAM takes its
 clock from the net that feeds the gate of its capture registers, through a
 buffer beside its clock pin, so it leads those registers by about the gate
 and its subtree.
