@@ -4,8 +4,6 @@
 import argparse
 import math
 import os
-import re
-import subprocess
 import sys
 
 try:
@@ -15,35 +13,10 @@ except ImportError:
     openroad = os.environ.get("OPENROAD", "openroad")
     os.execvp(openroad, [openroad, "-python", "-no_splash", "-exit", *sys.argv])
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_floorplan import cell_and_macro_area, read_settings  # noqa: E402
+
 SETTINGS = ["DIE_HEIGHT", "A0_WIDTH", "B0_WIDTH", "B0_UTILIZATION", "CORE_MARGIN_UM"]
-
-
-def read_settings(config):
-    """Ask make for the A0 settings, which the B0 outline starts from."""
-    root = os.path.dirname(os.path.dirname(os.path.abspath(config)))
-    command = ["make", "-s", "--no-print-directory", "-f", config, f"PROJECT_DIR={root}",
-               "FLOW_VARIANT=a0", "--eval", "print-%: ; @echo '$*=$($*)'"]
-    command += [f"print-{name}" for name in SETTINGS]
-    output = subprocess.run(command, check=True, capture_output=True, text=True, cwd=root).stdout
-    settings = {}
-    for line in output.splitlines():
-        name, _, value = line.partition("=")
-        settings[name] = value.strip()
-    return settings
-
-
-def areas(block, dbu):
-    """Cell and macro area in um2, counted as scripts/check_floorplan.py counts them."""
-    cell_area = 0.0
-    macro_area = 0.0
-    for inst in block.getInsts():
-        master = inst.getMaster()
-        area = master.getWidth() * master.getHeight() / dbu / dbu
-        if master.isBlock():
-            macro_area += area
-        elif not re.match(r"(FILLER|DECAP)", master.getName()):
-            cell_area += area
-    return cell_area, macro_area
 
 
 def site_width(block):
@@ -66,7 +39,7 @@ def main():
     parser.add_argument("--out", required=True, help="make fragment to write")
     args = parser.parse_args()
 
-    settings = read_settings(args.config)
+    settings = read_settings(args.config, SETTINGS, ["FLOW_VARIANT=a0"])
     height = float(settings["DIE_HEIGHT"])
     margin = float(settings["CORE_MARGIN_UM"])
     target = float(settings["B0_UTILIZATION"])
@@ -83,7 +56,7 @@ def main():
     a0_height = die.dy() / dbu
     if abs(a0_height - height) > 1e-3:
         raise RuntimeError(f"A0 is {a0_height:.3f} um high, the flow sets DIE_HEIGHT {height}")
-    cell_area, macro_area = areas(block, dbu)
+    cell_area, macro_area = cell_and_macro_area(block, dbu)
     keepout = keepout_in_core(height, margin)
     core_height = height - 2 * margin
     a0_free = (a0_width - 2 * margin) * core_height - macro_area - keepout

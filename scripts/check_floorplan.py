@@ -50,12 +50,12 @@ class Report:
             self.failures += 1
 
 
-def read_settings(config):
+def read_settings(config, names=SETTINGS, assignments=()):
     """Ask make for the flow settings, with the caller's overrides."""
     root = os.path.dirname(os.path.dirname(os.path.abspath(config)))
     command = ["make", "-s", "--no-print-directory", "-f", config,
-               f"PROJECT_DIR={root}", "--eval", "print-%: ; @echo '$*=$($*)'"]
-    command += [f"print-{name}" for name in SETTINGS]
+               f"PROJECT_DIR={root}", *assignments, "--eval", "print-%: ; @echo '$*=$($*)'"]
+    command += [f"print-{name}" for name in names]
     output = subprocess.run(command, check=True, capture_output=True, text=True, cwd=root).stdout
     settings = {}
     for line in output.splitlines():
@@ -83,7 +83,8 @@ def pin_box(bterm, dbu):
     return None, None
 
 
-def check_utilization(report, block, dbu, core, keepout, settings):
+def cell_and_macro_area(block, dbu):
+    """Standard-cell area without fill and decap, and macro area, in um2."""
     cell_area = 0.0
     macro_area = 0.0
     for inst in block.getInsts():
@@ -93,6 +94,11 @@ def check_utilization(report, block, dbu, core, keepout, settings):
             macro_area += area
         elif not re.match(r"(FILLER|DECAP)", master.getName()):
             cell_area += area
+    return cell_area, macro_area
+
+
+def check_utilization(report, block, dbu, core, keepout, settings):
+    cell_area, macro_area = cell_and_macro_area(block, dbu)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     keepout_core = max(0.0, min(keepout[2], core[2]) - max(keepout[0], core[0])) * \
         max(0.0, min(keepout[3], core[3]) - max(keepout[1], core[1]))
