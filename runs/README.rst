@@ -445,3 +445,23 @@ that figure.
      - \-
      - \-
      - ``route-a0.rst``
+   * - grt-a0-14
+     - cee5163
+     - the flow's global routing of grt-repair-a0-14
+     - -467.1 (global-route parasitics)
+     - -348.0
+     - -20.2
+     - 0 after 25 extra iterations
+     - \-
+     - \-
+     - ``route-a0.rst``
+   * - drt-a0-14 (first session)
+     - cee5163
+     - detailed routing to the end of iteration 0, saved as ``5_2_route_part.odb``
+     - \-
+     - \-
+     - \-
+     - \-
+     - 73,649 router violations
+     - \-
+     - ``route-a0.rst``
