@@ -358,13 +358,13 @@ pass.
      - 23 min (cts-a0-13)
    * - Repair on global-route parasitics
      - ``make grt-repair`` (part of ``make cts``)
-     - 42 min (grt-repair-a0-13)
+     - 40 min (grt-repair-a0-14)
    * - Global routing
      - ``make route``
-     - see ``runs/route-a0.rst``
+     - 24 min (grt-a0-14, 14 threads)
    * - Detailed routing, first iteration
      - ``make route`` or ``make route-start``
-     - 39 min (drt-a0-10, 14 threads)
+     - 29 min (drt-a0-14, 14 threads)
    * - Repair on extracted parasitics
      - ``make eco``
      - not run to the end
