@@ -147,7 +147,8 @@ the flow as built, after the first routed database. Five faults were shown.
      - high
      - Every stage writes its database and ``make signoff`` restarts from it. Detailed routing starts early in a
        session, and a route that cannot end in one session saves its database after a set number of iterations.
-     - release rebuild, recorded with the time of each stage (not run yet)
+     - release rebuild, recorded with the time of each stage (not run yet). A resumed route of A0 stopped with
+       DRT-1231 (drt-a0-14), so this finding is still open
    * - R16
      - The locked goals held the four-lane figures (256, 540 and 796 cycles) and the size the first estimate, so no
        two-lane build could pass.

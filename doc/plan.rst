@@ -379,10 +379,12 @@ Detailed routing needs about 66 GB, so a 48 GB machine routes with swap
 (``make swap``). Its later iterations have not been timed at full size. A
 route that does not fit in one working session is split: ``make
 route-start`` routes the global-route database up to a set iteration and
-saves it, and each ``make route-resume`` continues from the saved wires and
-their open violations. A resumed router starts its schedule again at
-iteration 0, and its first three iterations leave the wires as they are, so
-every session pays for pin access and those idle iterations again.
+saves it, and each ``make route-resume`` is meant to continue from the saved
+wires and their open violations. A resumed router starts its schedule again
+at iteration 0, and its first three iterations leave the wires as they are.
+On A0 the resumed router stopped with DRT-1231, because the saved wires left
+some pins without an access point (run drt-a0-14), so until that is solved
+a route of A0 must run its whole schedule in one session.
 
 Verification
 ------------
