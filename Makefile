@@ -91,7 +91,8 @@ finish: eco
 # A resumed router keeps the saved wires and starts from their open violations, but its schedule starts
 # again at iteration 0, and iterations 0 to 2 leave the wires as they are, so ROUTE_RESUME_END_ITERATION
 # must be above 2. On A0 a resumed session stopped with DRT-1231 on pins that the saved wires leave
-# without access (run drt-a0-14). The session that leaves no violation, or that runs with ROUTE_RESUME_END_ITERATION
+# without access (run drt-a0-14), so a resumed session now destroys the wires of the nets that DRT-1231
+# names and routes again, for at most TQ_DRT_ACCESS_ROUNDS rounds (flow/drt_retry.tcl). The session that leaves no violation, or that runs with ROUTE_RESUME_END_ITERATION
 # empty (the whole schedule), also writes 5_2_route.odb for make finish. The first session ends after
 # iteration 2, an estimated four hours at the rates of runs drt-a0-8b and drt-a0-10.
 ROUTE_END_ITERATION ?= 2

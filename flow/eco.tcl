@@ -8,6 +8,7 @@
 # fill.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(PROJECT_DIR)/flow/drt_retry.tcl
 load_design $::env(ECO_INPUT) 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -90,7 +91,7 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty OR_SEED]} {
   lappend route_args -or_seed $::env(OR_SEED)
 }
-detailed_route {*}$route_args
+tq_route_with_access_retry eco $route_args
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
 }

@@ -1,6 +1,7 @@
 # Detailed routing in sessions
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(PROJECT_DIR)/flow/drt_retry.tcl
 load_design $::env(ROUTE_INPUT) 5_1_grt.sdc
 if {$::env(ROUTE_INPUT) eq "5_1_grt.odb"} {
   source_step_tcl PRE DETAIL_ROUTE
@@ -26,7 +27,7 @@ lappend arguments -droute_end_iter $end_iteration -verbose 1 -drc_report_iter_st
 
 # Route up to the session's last iteration
 puts "route_resume: routing $::env(ROUTE_INPUT) up to iteration $end_iteration"
-log_cmd detailed_route {*}$arguments
+tq_route_with_access_retry route_resume $arguments
 set violations [detailed_route_num_drvs]
 puts "route_resume: violations open after iteration $end_iteration: $violations"
 
