@@ -140,6 +140,140 @@ proc tq_hang_macro_clock {block master iterm parent index} {
   $iterm connect $net
 }
 
+# Clock arrival of a pin at the latest corner, on placement parasitics, in the libraries' time unit (ps)
+proc tq_pin_arrival {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    error "post_cts: timing has no pin $name"
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival]} {
+    error "post_cts: pin $name has no arrival ($arrival)"
+  }
+  return $arrival
+}
+
+# Registers that drive a macro's inputs, through at most three levels of logic
+proc tq_write_registers {macro} {
+  set registers [dict create]
+  set todo {}
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [$iterm getSigType] eq "CLOCK"} continue
+    if {[string match *clk [[$iterm getMTerm] getName]]} continue
+    lappend todo [list [$iterm getNet] 0]
+  }
+  set seen [dict create]
+  while {[llength $todo]} {
+    lassign [lindex $todo 0] net depth
+    set todo [lrange $todo 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set inst [$driver getInst]
+      if {[[$inst getMaster] isBlock]} continue
+      set clk [$inst findITerm CLK]
+      if {$clk ne "NULL"} {
+        dict set registers [$inst getName] $clk
+      } elseif {$depth < 3} {
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend todo [list [$input getNet] [expr {$depth + 1}]]
+          }
+        }
+      }
+    }
+  }
+  return [dict values $registers]
+}
+
+# Nets of the ungated tree below a root, through buffers and inverters, with the pin that drives each
+proc tq_ungated_tree_nets {block root_name} {
+  set nets {}
+  set todo [list [list [$block findNet $root_name] ""]]
+  while {[llength $todo]} {
+    lassign [lindex $todo 0] net driver
+    set todo [lrange $todo 1 end]
+    lappend nets [list $net $driver]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || [string match CKINV* $master] || [string match INV* $master]} {
+        set out [$inst findITerm Y]
+        if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+          lappend todo [list [$out getNet] $out]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# Distance from a point to the nearest pin of a net
+proc tq_net_distance {net x y} {
+  set best -1
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] ok sx sy
+    set d [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$best < 0 || $d < $best} {
+      set best $d
+    }
+  }
+  return $best
+}
+
+# The net of the ungated tree that clocks a tile RAM (see the loop below)
+proc tq_ram_clock_net {block macro iterm root_name} {
+  set dbu [$block getDbUnitsPerMicron]
+  set reach 60
+  if {[env_var_exists_and_non_empty TQ_RAM_CLOCK_REACH_UM]} {
+    set reach $::env(TQ_RAM_CLOCK_REACH_UM)
+  }
+  lassign [$iterm getAvgXY] ok px py
+  set clocks [tq_write_registers $macro]
+  if {![llength $clocks]} {
+    error "post_cts: [$macro getName] has no write register"
+  }
+  set target ""
+  foreach clk $clocks {
+    set t [tq_pin_arrival $clk]
+    if {$target eq "" || $t < $target} {
+      set target $t
+    }
+  }
+  # The macro's own clock buffer adds about 15 ps
+  set target [expr {$target - 15.0}]
+  set best ""
+  set best_error 0
+  set best_arrival 0
+  set nearest ""
+  set nearest_d 0
+  foreach entry [tq_ungated_tree_nets $block $root_name] {
+    lassign $entry net driver
+    if {$driver eq ""} continue
+    set d [expr {[tq_net_distance $net $px $py] / double($dbu)}]
+    if {$nearest eq "" || $d < $nearest_d} {
+      set nearest $net
+      set nearest_d $d
+    }
+    if {$d > $reach} continue
+    set t [tq_pin_arrival $driver]
+    if {$best eq "" || abs($t - $target) < $best_error} {
+      set best $net
+      set best_error [expr {abs($t - $target)}]
+      set best_arrival $t
+    }
+  }
+  if {$best eq ""} {
+    error "post_cts: no net of the ungated tree of $root_name within $reach um of [$macro getName] (nearest [format %.1f $nearest_d] um)"
+  }
+  puts [format "post_cts: %s: %d write registers, earliest clock %.1f ps; net %s arrives at %.1f ps" \
+    [$macro getName] [llength $clocks] [expr {$target + 15.0}] [$best getName] $best_arrival]
+  return $best
+}
+
 # Hang the SRAM clock pins on the register tree
 # Each pin that pre_cts.tcl took off gets a buffer of its own beside it. The buffer's input joins the net
 # that feeds the driver of the leaf net whose nearest sink lies closest to the pin, so the pin is clocked
@@ -150,6 +284,9 @@ set dbu [$block getDbUnitsPerMicron]
 set macro_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set leaf_cache [dict create]
 set count 0
+set ::tq_ram_clock_buffers {}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 foreach entry $::tq_macro_clock_pins {
   lassign $entry inst_name pin_name root_name
   if {![dict exists $leaf_cache $root_name]} {
@@ -163,15 +300,20 @@ foreach entry $::tq_macro_clock_pins {
   set iterm [$macro findITerm $pin_name]
   lassign [$iterm getAvgXY] ok px py
 
-  # Clock a tile RAM beside the gate of its capture registers
-  # Its read data goes straight into registers behind that gate, so the RAM takes its clock from the net
-  # that feeds the gate and leads those registers by about the gate and its subtree.
+  # Clock a tile RAM at the arrival of its write registers
+  # Its read data goes straight into registers behind a gate of their own, and taking the RAM's clock
+  # from that gate's input net clocked the RAM 191 ps after its write-data registers (grt-repair-a0-14),
+  # so that the write inputs missed hold by 114 ps. The RAM now takes its clock from the net of the
+  # ungated tree, within TQ_RAM_CLOCK_REACH_UM of its clock pin, whose arrival lies closest to the
+  # earliest clock arrival of its write registers; the read side has most of a cycle to the capture
+  # registers (the RAM's clock-to-output is about 220 ps).
   set gate [tq_capture_gate $macro]
   if {$gate ne ""} {
-    set parent [[$gate findITerm CLK] getNet]
+    set parent [tq_ram_clock_net $block $macro $iterm $root_name]
     tq_hang_macro_clock $block $macro_buffer $iterm $parent $count
-    puts [format "post_cts: %s/%s on clkbuf_macro_%d from %s, the clock of %s" $inst_name $pin_name $count \
+    puts [format "post_cts: %s/%s on clkbuf_macro_%d from %s (capture gate %s)" $inst_name $pin_name $count \
       [$parent getName] [$gate getName]]
+    lappend ::tq_ram_clock_buffers [list $count $inst_name $gate]
     incr count
     continue
   }
@@ -205,6 +347,22 @@ foreach entry $::tq_macro_clock_pins {
 
 global_connect
 detailed_placement {*}$::env(TQ_DETAIL_PLACEMENT_ARGS)
+
+# Report each tile RAM's clock against its write and capture registers, as placed
+estimate_parasitics -placement
+foreach entry $::tq_ram_clock_buffers {
+  lassign $entry index inst_name gate
+  set macro [$block findInst $inst_name]
+  set ram [tq_pin_arrival [[$block findInst clkbuf_macro_$index] findITerm Y]]
+  set write {}
+  foreach clk [tq_write_registers $macro] {
+    lappend write [tq_pin_arrival $clk]
+  }
+  set write [lsort -real $write]
+  set capture [tq_pin_arrival [$gate findITerm GCLK]]
+  puts [format "post_cts: %s clocked at %.1f ps, write registers %.1f to %.1f ps, capture gate output %.1f ps" \
+    $inst_name $ram [lindex $write 0] [lindex $write end] $capture]
+}
 
 # Read the constraints again
 # The tree is built, so port budgets now count from the registers' mean clock arrival.
