@@ -71,21 +71,38 @@ grt-repair: $(GRT_REPAIRED)
 route: cts
 	$(ORFS) route
 
-# Post-route repair on extracted parasitics (flow/eco.tcl)
-# The router's own database is kept as 5_2_route_drt.odb, the ECO reads it and its result takes the place of
-# 5_2_route.odb, so fill and the final stage start from it. A new route removes the kept copy.
+# Post-route repair on extracted parasitics
+# The router's own database is kept as 5_2_route_drt.odb. flow/eco_extract.tcl writes its SPEF in a
+# session of its own, flow/eco.tcl repairs against it and writes 5_2_eco_placed.odb with the changed nets
+# unrouted, flow/eco_route.tcl routes them, and flow/eco_extract.tcl times the result. 5_2_eco.odb then
+# takes the place of 5_2_route.odb, so fill and the final stage start from it. A new route removes the
+# kept copy. eco-stage and finish-stage run the same steps from the saved databases alone, without the
+# stock flow's checks of the earlier stages.
 ROUTED = $(RESULTS)/5_2_route.odb
 ROUTED_DRT = $(RESULTS)/5_2_route_drt.odb
 
 eco: route
+	$(MAKE) --no-print-directory eco-stage
+
+eco-stage:
 	@test -f $(ROUTED_DRT) || cp $(ROUTED) $(ROUTED_DRT)
-	rm -f $(RESULTS)/5_2_eco.odb
-	ECO_INPUT=5_2_route_drt.odb $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	rm -f $(RESULTS)/5_2_eco_placed.odb $(RESULTS)/5_2_eco.odb
+	ECO_INPUT=5_2_route_drt.odb ECO_SPEF=5_2_route_drt.spef \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract
+	ECO_INPUT=5_2_route_drt.odb ECO_SPEF=5_2_route_drt.spef \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	@test -f $(RESULTS)/5_2_eco_placed.odb || { echo "eco: $(RESULTS)/5_2_eco_placed.odb was not written"; exit 1; }
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route
 	@test -f $(RESULTS)/5_2_eco.odb || { echo "eco: $(RESULTS)/5_2_eco.odb was not written"; exit 1; }
+	ECO_INPUT=5_2_eco.odb ECO_SPEF=5_2_eco.spef \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_check
 	cp $(RESULTS)/5_2_eco.odb $(ROUTED)
 
 finish: eco
 	$(ORFS) finish
+
+finish-stage:
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 # Detailed routing in sessions, each of which saves 5_2_route_part.odb for the next
 # A resumed router keeps the saved wires and starts from their open violations, but its schedule starts
@@ -100,7 +117,7 @@ ROUTE_RESUME_END_ITERATION ?= 10
 ROUTE_PART = $(RESULTS)/5_2_route_part.odb
 ROUTE_SESSION_LOGS = $(wildcard $(LOGS)/5_2_route_session*.log)
 
-.PHONY: eco route-start route-resume route-table swap
+.PHONY: eco eco-stage finish-stage route-start route-resume route-table swap
 
 route-start: cts
 	$(ORFS) grt

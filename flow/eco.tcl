@@ -2,13 +2,12 @@
 #
 # Repair before routing works on estimates. The first sign-off run on a routed database read setup at
 # -226 ps and hold at -204 ps, with 743 pins over the slew limit, where the flow had read -0.3 ps (run
-# drt-a0-10). This stage extracts the routed wires, repairs against them at SS and FF, legalizes only the
-# cells that repair added, resized or moved, and routes the changed nets again. It reads the router's
-# database (ECO_INPUT) and writes 5_2_eco.odb, which the Makefile puts in place of 5_2_route.odb ahead of
-# fill.
+# drt-a0-10). This stage repairs against the routed wires at SS and FF, legalizes only the cells that
+# repair added or resized, and leaves the nets that changed without wires and with new guides. It reads
+# the router's database (ECO_INPUT) and the SPEF that flow/eco_extract.tcl wrote of it (ECO_SPEF), and
+# writes 5_2_eco_placed.odb, which flow/eco_route.tcl routes.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-source $::env(PROJECT_DIR)/flow/drt_retry.tcl
 load_design $::env(ECO_INPUT) 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -23,13 +22,9 @@ proc eco_report {label} {
     [sta::max_capacitance_violation_count]]
 }
 
-# Extract the routed wires and read them at each corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_2_eco.spef
-write_spef $spef
+# Read the routed parasitics at each corner
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_SPEF)
 }
 eco_report "routed"
 
@@ -40,7 +35,8 @@ foreach inst [$block getInsts] {
 }
 
 # Repair slew, capacitance and fanout, then setup and hold
-# The global router keeps its routes, so that only the nets that repair changes are routed again.
+# Incremental global routing must start before the first netlist change. It then takes the wires off
+# each net that repair touches and routes those nets again at its end.
 global_route -start_incremental
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
@@ -49,6 +45,7 @@ repair_design_helper
 repair_timing_helper
 set ::hold_fix_prefix hold_eco
 set ::hold_fix_keep_parasitics 1
+set ::hold_fix_skip_placement 1
 source $::env(PROJECT_DIR)/flow/hold_fix.tcl
 eco_report "repaired, new cells on estimates"
 
@@ -70,10 +67,10 @@ foreach inst $held {
 }
 puts "eco: [llength $changed] cells added, resized or moved, [llength $held] held in place"
 
-# Route the changed nets again
-# Each net on a changed cell loses its detailed wires, since its pins moved or changed.
-global_route -end_incremental
-set rerouted 0
+# Take the wires off the changed nets
+# Repair has done so for most of them already, since incremental global routing removes the wires of the
+# nets that it marks.
+set destroyed 0
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -81,27 +78,30 @@ foreach inst $changed {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
-      incr rerouted
+      incr destroyed
     }
   }
 }
-puts "eco: $rerouted nets lose their wires"
+puts "eco: wires of $destroyed more nets destroyed"
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty OR_SEED]} {
-  lappend route_args -or_seed $::env(OR_SEED)
+# Route the changed nets globally
+global_route -end_incremental
+
+# Check that each net without wires has guides
+set unrouted 0
+set unguided {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getITermCount] + [$net getBTermCount] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+    if {[llength [$net getGuides]] == 0} {
+      lappend unguided [$net getName]
+    }
+  }
 }
-tq_route_with_access_retry eco $route_args
-if {![design_is_routed]} {
-  error "eco: the design has unrouted nets"
+puts "eco: $unrouted nets without wires, [llength $unguided] of them without guides"
+if {[llength $unguided]} {
+  error "eco: nets without wires or guides, for example [lrange $unguided 0 4]"
 }
 
-# Time the result on its own extraction
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
-eco_report "after routing"
-
-orfs_write_db $::env(RESULTS_DIR)/5_2_eco.odb
+orfs_write_db $::env(RESULTS_DIR)/5_2_eco_placed.odb

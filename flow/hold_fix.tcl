@@ -9,8 +9,9 @@
 # slow at SS as at FF). A pin whose setup slack does not allow it is listed and left.
 #
 # A caller may set ::hold_fix_prefix, which names the buffers and nets (one prefix for each stage that
-# sources this file), and ::hold_fix_keep_parasitics, which keeps the parasitics it has read in place of
-# placement estimates (flow/grt_repair.tcl).
+# sources this file), ::hold_fix_keep_parasitics, which keeps the parasitics it has read in place of
+# placement estimates (flow/grt_repair.tcl), and ::hold_fix_skip_placement, which leaves legalization to
+# the caller (flow/eco.tcl, which legalizes the changed cells alone).
 
 set hold_cell BUFx2_ASAP7_75t_L
 set hold_margin [expr {$::env(HOLD_SLACK_MARGIN) * 1e-12}]
@@ -60,7 +61,9 @@ foreach entry $hold_todo {
   incr hold_pins
 }
 puts "hold_fix: $hold_prefix, $hold_buffers buffers on $hold_pins pins, $hold_left pins left"
-detailed_placement {*}$::env(TQ_DETAIL_PLACEMENT_ARGS)
+if {![info exists ::hold_fix_skip_placement] || !$::hold_fix_skip_placement} {
+  detailed_placement {*}$::env(TQ_DETAIL_PLACEMENT_ARGS)
+}
 if {!$hold_keep} {
   estimate_parasitics -placement
 }
