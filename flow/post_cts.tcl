@@ -243,8 +243,9 @@ proc tq_ram_clock_net {block macro iterm root_name} {
       set target $t
     }
   }
-  # The macro's own clock buffer adds about 15 ps
-  set target [expr {$target - 15.0}]
+  # The macro's own clock buffer and its wire add about 80 ps (76 to 88 ps on the first tree that used
+  # this choice)
+  set target [expr {$target - $::tq_ram_clock_buffer_ps}]
   set best ""
   set best_error 0
   set best_arrival 0
@@ -270,7 +271,7 @@ proc tq_ram_clock_net {block macro iterm root_name} {
     error "post_cts: no net of the ungated tree of $root_name within $reach um of [$macro getName] (nearest [format %.1f $nearest_d] um)"
   }
   puts [format "post_cts: %s: %d write registers, earliest clock %.1f ps; net %s arrives at %.1f ps" \
-    [$macro getName] [llength $clocks] [expr {$target + 15.0}] [$best getName] $best_arrival]
+    [$macro getName] [llength $clocks] [expr {$target + $::tq_ram_clock_buffer_ps}] [$best getName] $best_arrival]
   return $best
 }
 
@@ -285,8 +286,23 @@ set macro_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set leaf_cache [dict create]
 set count 0
 set ::tq_ram_clock_buffers {}
+set ::tq_ram_clock_buffer_ps 80.0
+
+# Choose the clock net of each tile RAM from the timing of the tree as built
+# The choice is made before any cell goes in. A tree that was timed and then edited through the
+# database stopped repair_design later with ORD-2018, so the timing graph is dropped before the edits.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+set ram_parent [dict create]
+foreach entry $::tq_macro_clock_pins {
+  lassign $entry inst_name pin_name root_name
+  set macro [$block findInst $inst_name]
+  if {[tq_capture_gate $macro] ne ""} {
+    dict set ram_parent $inst_name/$pin_name [tq_ram_clock_net $block $macro [$macro findITerm $pin_name] $root_name]
+  }
+}
+sta::network_changed
+
 foreach entry $::tq_macro_clock_pins {
   lassign $entry inst_name pin_name root_name
   if {![dict exists $leaf_cache $root_name]} {
@@ -309,7 +325,7 @@ foreach entry $::tq_macro_clock_pins {
   # registers (the RAM's clock-to-output is about 220 ps).
   set gate [tq_capture_gate $macro]
   if {$gate ne ""} {
-    set parent [tq_ram_clock_net $block $macro $iterm $root_name]
+    set parent [dict get $ram_parent $inst_name/$pin_name]
     tq_hang_macro_clock $block $macro_buffer $iterm $parent $count
     puts [format "post_cts: %s/%s on clkbuf_macro_%d from %s (capture gate %s)" $inst_name $pin_name $count \
       [$parent getName] [$gate getName]]
@@ -349,6 +365,7 @@ global_connect
 detailed_placement {*}$::env(TQ_DETAIL_PLACEMENT_ARGS)
 
 # Report each tile RAM's clock against its write and capture registers, as placed
+sta::network_changed
 estimate_parasitics -placement
 foreach entry $::tq_ram_clock_buffers {
   lassign $entry index inst_name gate
@@ -363,6 +380,7 @@ foreach entry $::tq_ram_clock_buffers {
   puts [format "post_cts: %s clocked at %.1f ps, write registers %.1f to %.1f ps, capture gate output %.1f ps" \
     $inst_name $ram [lindex $write 0] [lindex $write end] $capture]
 }
+sta::network_changed
 
 # Read the constraints again
 # The tree is built, so port budgets now count from the registers' mean clock arrival.
