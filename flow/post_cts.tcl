@@ -253,7 +253,9 @@ proc tq_ram_clock_net {block macro iterm root_name} {
   set nearest_d 0
   foreach entry [tq_ungated_tree_nets $block $root_name] {
     lassign $entry net driver
-    if {$driver eq ""} continue
+    # Nets inside a module, such as the tree's delay nets, are left out: a top-level buffer hung on one
+    # stopped repair_design with ORD-2018.
+    if {$driver eq "" || [string first / [$net getName]] >= 0} continue
     set d [expr {[tq_net_distance $net $px $py] / double($dbu)}]
     if {$nearest eq "" || $d < $nearest_d} {
       set nearest $net
@@ -289,8 +291,8 @@ set ::tq_ram_clock_buffers {}
 set ::tq_ram_clock_buffer_ps 80.0
 
 # Choose the clock net of each tile RAM from the timing of the tree as built
-# The choice is made before any cell goes in. A tree that was timed and then edited through the
-# database stopped repair_design later with ORD-2018, so the timing graph is dropped before the edits.
+# The timing graph is built afresh for the choice and dropped before the edits.
+sta::network_changed
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set ram_parent [dict create]
@@ -406,6 +408,13 @@ if {[env_var_equals FROZEN_NETLIST 1]} {
 
 # Repair design and timing against them
 # The flow's mode leaves the scan enable free, so repair_design buffers it here. A trial of the later stages can set POST_CTS_REPAIR to 0 to leave the repair out.
+# Rebuild the timing graph from the database
+# After the edits above, repair_design in this session stopped with ORD-2018 or a crash in
+# dbNetwork::net on the A0 rebuild with the strips west of the stack, while the same database, saved
+# and read in a fresh session, repaired cleanly.
+sta::network_changed
+set_propagated_clock [all_clocks]
+
 if {![info exists ::env(POST_CTS_REPAIR)] || $::env(POST_CTS_REPAIR)} {
   estimate_parasitics -placement
   repair_design_helper
