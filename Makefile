@@ -32,7 +32,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=$(NUM_CORES) \
   "DONT_USE_CELLS=$(DONT_USE)"
 
-.PHONY: synth floorplan place cts grt-repair route finish early check check-selftest test test-rtl test-layout signoff-ci signoff picture clean \
+.PHONY: synth floorplan place cts cts-repair grt-repair route finish early check check-selftest test test-rtl test-layout signoff-ci signoff picture clean \
   reset-sim reset-sim-selftest scan-sim scan-sim-selftest check-south-selftest
 
 ifeq ($(VARIANT),b0)
@@ -56,11 +56,21 @@ cts: place
 	$(ORFS) cts
 	$(MAKE) grt-repair
 
+# Repair after the tree on placement parasitics, in a session of its own (flow/cts_repair.tcl)
+CTS_REPAIRED = $(RESULTS)/4_1_cts_repaired.odb
+
+$(CTS_REPAIRED): $(RESULTS)/4_1_cts.odb flow/cts_repair.tcl flow/hold_fix.tcl
+	rm -f $@
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cts_repair.tcl RUN_LOG_NAME_STEM=4_1_cts_repair
+	@test -f $@ || { echo "cts-repair: $@ was not written"; exit 1; }
+
+cts-repair: $(CTS_REPAIRED)
+
 # Repair with global-route parasitics (flow/grt_repair.tcl), between the clock tree and global routing.
 # Its database replaces 4_cts.odb, from which the flow's global routing starts.
 GRT_REPAIRED = $(RESULTS)/4_2_grt_repair.odb
 
-$(GRT_REPAIRED): $(RESULTS)/4_1_cts.odb flow/grt_repair.tcl flow/hold_fix.tcl flow/grt_layers.tcl
+$(GRT_REPAIRED): $(CTS_REPAIRED) flow/grt_repair.tcl flow/hold_fix.tcl flow/grt_layers.tcl
 	rm -f $@
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_repair.tcl RUN_LOG_NAME_STEM=4_2_grt_repair
 	@test -f $@ || { echo "grt-repair: $@ was not written"; exit 1; }

@@ -12,7 +12,7 @@
 # Input: 4_1_cts.odb and 4_cts.sdc of the variant. Output: 4_2_grt_repair.odb and 4_2_grt.spef.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 4_1_cts.odb 4_cts.sdc
+load_design 4_1_cts_repaired.odb 4_cts.sdc
 
 proc grt_repair_report {label} {
   set setup [sta::worst_slack_cmd max]

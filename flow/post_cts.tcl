@@ -406,25 +406,4 @@ if {[env_var_equals FROZEN_NETLIST 1]} {
   source $::env(PROJECT_DIR)/flow/scan_order.tcl
 }
 
-# Repair design and timing against them
-# The flow's mode leaves the scan enable free, so repair_design buffers it here. A trial of the later stages can set POST_CTS_REPAIR to 0 to leave the repair out.
-# Rebuild the timing graph from the database
-# After the edits above, repair_design in this session stopped with ORD-2018 or a crash in
-# dbNetwork::net on the A0 rebuild with the strips west of the stack, while the same database, saved
-# and read in a fresh session, repaired cleanly.
-sta::network_changed
-set_propagated_clock [all_clocks]
-
-if {![info exists ::env(POST_CTS_REPAIR)] || $::env(POST_CTS_REPAIR)} {
-  estimate_parasitics -placement
-  repair_design_helper
-  detailed_placement {*}$::env(TQ_DETAIL_PLACEMENT_ARGS)
-  estimate_parasitics -placement
-  repair_timing_helper
-  detailed_placement {*}$::env(TQ_DETAIL_PLACEMENT_ARGS)
-}
-
-# Delay chains on the pins that still miss hold (flow/hold_fix.tcl)
-if {![info exists ::env(POST_CTS_REPAIR)] || $::env(POST_CTS_REPAIR)} {
-  source $::env(PROJECT_DIR)/flow/hold_fix.tcl
-}
+# Repair runs in a session of its own (flow/cts_repair.tcl)
