@@ -120,8 +120,8 @@ finish-stage:
 # must be above 2. On A0 a resumed session stopped with DRT-1231 on pins that the saved wires leave
 # without access (run drt-a0-14), so a resumed session now destroys the wires of the nets that DRT-1231
 # names and routes again, for at most TQ_DRT_ACCESS_ROUNDS rounds (flow/drt_retry.tcl). The session that leaves no violation, or that runs with ROUTE_RESUME_END_ITERATION
-# empty (the whole schedule), also writes 5_2_route.odb for make finish. The first session ends after
-# iteration 2, an estimated four hours at the rates of runs drt-a0-8b and drt-a0-10.
+# empty (the whole schedule), also writes 5_2_route.odb for make finish. The whole schedule of A0 took
+# 1 hour 41 minutes on 14 threads (run drt-a0-14b), so make route serves within one session.
 ROUTE_END_ITERATION ?= 2
 ROUTE_RESUME_END_ITERATION ?= 10
 ROUTE_PART = $(RESULTS)/5_2_route_part.odb
@@ -149,9 +149,9 @@ ROUTE_LOG ?= $(LOGS)/5_2_route.log
 route-table:
 	awk -f scripts/route_table.awk $(ROUTE_LOG)
 
-# Detailed routing of A0 needs about 66 GB whatever the thread count (run drt-a0-8), so a 48 GB machine
-# routes with swap. Swap files and vm.swappiness do not survive a reboot, so run make swap (as root)
-# again after one.
+# Detailed routing of A0 peaked at 47.8 GB on 14 threads with up to 20 GB in swap (run drt-a0-14b), and
+# at about 66 GB on an older netlist (run drt-a0-8), so a 48 GB machine routes with swap. Swap files and
+# vm.swappiness do not survive a reboot, so run make swap (as root) again after one.
 SWAP_GB ?= 40
 SWAP_FILE ?= /var/cache/swapfile
 
