@@ -465,3 +465,74 @@ that figure.
      - 73,649 router violations
      - \-
      - ``route-a0.rst``
+   * - drt-a0-14b
+     - 2a82b4f
+     - detailed routing of grt-a0-14 with the whole schedule in one session, 1 h 41 min on 14 threads
+     - \-
+     - \-
+     - \-
+     - \-
+     - 4 router violations (73,649 after iteration 0)
+     - \-
+     - ``route-a0.rst``
+   * - eco-a0-14b
+     - 3b4deae
+     - post-route ECO on drt-a0-14b, stopped in rerouting: the router took every net as unrouted
+     - -537.2 extracted, -70.9 after repair (estimates)
+     - \-
+     - -28.7 extracted, +10.0 after repair
+     - \-
+     - 3,594,969 at 30% of iteration 0
+     - \-
+     - ``route-a0.rst``
+   * - so-a0-14b
+     - caf7736
+     - full sign-off run on drt-a0-14b (fill, final report and GDS without ECO)
+     - -537 (SS, sign-off)
+     - -292
+     - -28.7 (FF, sign-off)
+     - \-
+     - drc: 785 M6.W.2, 183 V7.M7.EN.1
+     - 43,311
+     - ``route-a0.rst``
+   * - eco-a0-14c
+     - 6976c6f
+     - three-session ECO on drt-a0-14b, extraction and repair only; 4,468 nets left to route, all with guides
+     - -537.2 extracted, -70.9 after repair (estimates)
+     - \-
+     - -28.7 extracted, +10.0 after repair
+     - \-
+     - \-
+     - \-
+     - ``route-a0.rst``
+   * - pdn-a0w
+     - 20a2b45
+     - floorplan of the rebuild with M7 straps, streamed without cells, ``signoff run --only drc``
+     - \-
+     - \-
+     - \-
+     - \-
+     - no metal or via rule fails; front-end rules at one tap cell
+     - \-
+     - ``route-a0.rst``
+   * - place-a0-15
+     - 20a2b45
+     - placement (variant a0w) with both capture strips west of the tile stack and the grid with M7 straps
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``route-a0.rst``
+   * - cts-a0-15 (attempts 1 to 4)
+     - 8aed6c1 to 9f00a69
+     - clock tree of place-a0-15 (and of the same placement with the old grid); repair_design in the tree's
+       session stopped with ORD-2018 or a crash in ``dbNetwork::net``, also with the post-CTS script of cee5163
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``route-a0.rst``
