@@ -123,6 +123,12 @@ the supply pins, which your grid must connect to.
      - 10.8 um
      - 2.4 um
      - VDD and VSS straps 3.8 um apart, no signals
+   * - M7
+     - vertical
+     - 0.544 um
+     - 10.8 um
+     - 1.2 um
+     - VDD and VSS straps 4.856 um apart, feeding M8 from M6
    * - M5, M6
      - vertical, horizontal
      - 0.12, 0.288 um
@@ -136,7 +142,8 @@ the supply pins, which your grid must connect to.
      - 0
      - standard-cell rails
 
-M7 carries signals only, and the block routes no signal above M7. The static
+The M7 straps are those of commit 20a2b45, which no routed database has yet.
+The block routes no signal above M7. The static
 IR drop of the block must stay within 2% of the supply on each rail, which is
 14 mV at the typical corner's 0.7 V. That figure assumes the following macro
 powers, 32 mW in all. If your activity gives the macros more, the drop inside

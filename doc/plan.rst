@@ -254,9 +254,10 @@ placement legalizes it there. Both strips lie on the side of the stack that
 faces the middle of the core, where the capture mux and the trellis are, so
 each gated tree stays on one side of the stack and the read data of the
 east column, which has most of a cycle, crosses the stack. Each tile RAM takes its
-clock from the net that feeds the gate of its capture registers, through a
-buffer beside its clock pin, so it leads those registers by about the gate
-and its subtree.
+clock, through a buffer beside its clock pin, from the net of the ungated
+tree whose arrival lies closest to the earliest clock of its write-data
+registers, so that its write inputs need little hold repair while its read
+data still has most of a cycle to the capture registers.
 
 Clocks, reset and test
 ----------------------
@@ -320,7 +321,7 @@ Power
    * - M5, M6
      - Straps over logic and macros
    * - M7
-     - Signals only
+     - Signals, and straps at 10.8 um that feed M8 from M6
    * - M8, M9
      - Top straps at 10.8 um (M8) and 10 um (M9), M9 as the block's supply pins
 
