@@ -10,6 +10,11 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_1_cts.odb 4_cts.sdc
 set_propagated_clock [all_clocks]
 
+# Estimate clock wires on M5, as the tree was built
+# The platform's estimate of 51 ohm/um for clock wires took hold at FF from +9.8 ps (cts-a0-14, repaired
+# in the tree's session) to -126 ps with 8,427 endpoints on the first run of this session.
+set_wire_rc -clock -layer M5
+
 # Repair design and timing against placement parasitics
 # The flow's mode leaves the scan enable free, so repair_design buffers it here.
 estimate_parasitics -placement
