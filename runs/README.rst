@@ -536,3 +536,13 @@ that figure.
      - \-
      - \-
      - ``route-a0.rst``
+   * - cts-a0-15
+     - f4eb675
+     - clock tree of place-a0-15, repair in a session of its own (``flow/cts_repair.tcl``), 366 hold buffers
+     - -22.3
+     - \-
+     - +5.9
+     - \-
+     - \-
+     - \-
+     - ``route-a0.rst``
