@@ -546,3 +546,13 @@ that figure.
      - \-
      - \-
      - ``route-a0.rst``
+   * - grt-repair-a0-15
+     - f4eb675
+     - repair stage on cts-a0-15; its global route kept 40 overflowing gcells after 30 extra iterations (GRT-0116)
+     - \-
+     - \-
+     - \-
+     - 40 gcells (23 on M6)
+     - \-
+     - \-
+     - ``route-a0.rst``
