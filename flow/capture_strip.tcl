@@ -9,11 +9,10 @@
 # exactly, but global placement counted the keep-out against each region's free area and diverged
 # (GPL-0302, GPL-0307), and detailed placement crashed in its padding check on grouped cells (place-a0-13).
 #
-# Both strips go on the side of the stack that faces the middle of the core, where the capture mux and
-# the trellis are, and the read data of the other column crosses the stack. The read data has most of a
-# cycle after the RAM's clock-to-output, while the registers' outputs feed the mux within the cycle. With
-# the east column's strip on its pin side, the 512 mux inputs crossed the stack and set the worst setup
-# path (-467 ps at global route, grt-a0-14).
+# The strips go on the side of the tile RAMs that faces the middle of the core, where the capture mux
+# and the trellis are. The RAMs stand in one column with their pins on that side, so no capture net
+# crosses a macro. With a 2x2 stack, the far column's 512 mux inputs (-467 ps at global route, grt-a0-14)
+# or its 512 read-data nets (40 gcells over, grt-repair-a0-15) had to cross the stack.
 set block [ord::get_db_block]
 set capture_density [expr {[info exists ::env(CAPTURE_REGION_DENSITY)] ? $::env(CAPTURE_REGION_DENSITY) : 0.4}]
 set rows_halo $::env(CAPTURE_STRIP_GAP_UM)
@@ -73,8 +72,7 @@ foreach group $capture_groups {
 }
 set ordered [lsort -index 0 -integer $ordered]
 set halo [ord::microns_to_dbu $rows_halo]
-set next_west [expr {$stack_x0 - $halo}]
-set next_east [expr {$stack_x1 + $halo}]
+set strips {}
 
 foreach entry $ordered {
   lassign $entry outer group
@@ -93,15 +91,28 @@ foreach entry $ordered {
     incr area [expr {([$master getWidth] + 2 * $site_width) * [$master getHeight]}]
   }
   set width [expr {int(ceil($area / $capture_density / ($y1 - $y0) / $site_width)) * $site_width}]
+  # Stand against the stack, or against the strips already placed beside the same rows
   if {$side eq "west"} {
-    set x1 $next_west
+    set x1 [expr {$stack_x0 - $halo}]
+    foreach strip $strips {
+      lassign $strip other_x0 other_x1 other_y0 other_y1
+      if {$other_y0 < $y1 && $y0 < $other_y1} {
+        set x1 [expr {min($x1, $other_x0)}]
+      }
+    }
     set x0 [expr {$x1 - $width}]
-    set next_west $x0
   } else {
-    set x0 $next_east
+    set x0 [expr {$stack_x1 + $halo}]
+    foreach strip $strips {
+      lassign $strip other_x0 other_x1 other_y0 other_y1
+      if {$other_y0 < $y1 && $y0 < $other_y1} {
+        set x0 [expr {max($x0, $other_x1)}]
+      }
+    }
     set x1 [expr {$x0 + $width}]
-    set next_east $x1
   }
+  lappend strips [list $x0 $x1 $y0 $y1]
+
 
   # Move each register level with the RAM pin that drives it, in columns across the strip
   set pitch [expr {[[[lindex $flops 0 0] getMaster] getWidth] + 2 * $site_width}]

@@ -52,18 +52,35 @@ proc size_um {inst} {
   return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
 }
 
+# Gap between macro rows, one M4 pitch
+# The lowest pin of a 64x256 macro, rd_out[0], lies 0.048 um above its lower edge. With the rows abutted
+# it lay 0.048 um from the M4 obstruction of the macro below, where a wide shape needs 0.072 um, and the
+# router left that spacing open at all four upper macros (drt-a0-14b). One pitch keeps the pins on the
+# M4 tracks and puts rd_out[0] 0.096 um from the macro below.
+set row_gap 0.048
+
 # Place a 2x2 stack of macros with its lower-left corner at x, y
 # Macros 0 and 1 form the west column (pins west), macros 2 and 3 the mirrored east column (pins east).
-proc place_stack {insts x y} {
+proc place_stack {insts x y gap} {
   lassign [size_um [lindex $insts 0]] width height
+  set upper_y [expr {$y + $height + $gap}]
   set places [list \
-    [list $x [expr {$y + $height}] R0] \
+    [list $x $upper_y R0] \
     [list $x $y R0] \
-    [list [expr {$x + $width}] [expr {$y + $height}] MY] \
+    [list [expr {$x + $width}] $upper_y MY] \
     [list [expr {$x + $width}] $y MY]]
   foreach inst $insts place $places {
     lassign $place left bottom orient
     place_macro -macro_name [$inst getName] -location [list $left $bottom] -orientation $orient
+  }
+}
+
+# Place macros in one column from y upward, pins west
+proc place_column {insts x y gap} {
+  lassign [size_um [lindex $insts 0]] width height
+  foreach inst $insts {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
+    set y [expr {$y + $height + $gap}]
   }
 }
 
@@ -75,11 +92,14 @@ lassign [size_um [lindex $ccp 0]] ram_width ram_height
 
 # CCP stack against the north edge, set back from the west edge
 set ccp_x [expr {$core_x0 + $inset}]
-place_stack $ccp $ccp_x [snap_down [expr {$core_y1 - 2 * $ram_height}]]
+place_stack $ccp $ccp_x [snap_down [expr {$core_y1 - 2 * $ram_height - $row_gap}]] $row_gap
 
-# Tile stack against the south edge, set back from the east edge
-set tiles_x [expr {$core_x1 - $inset - 2 * $ram_width}]
-place_stack $tiles $tiles_x [snap_up $core_y0]
+# Tile RAMs in one column from the south edge, set back from the east edge
+# Every unit that writes or reads the tiles lies west of them. As a 2x2 stack, the east column's 512
+# read-data and 512 write-data nets crossed the stack, where M6 is the only horizontal layer left, and
+# global routing kept 40 gcells over after 30 extra iterations (grt-repair-a0-15).
+set tiles_x [expr {$core_x1 - $inset - $ram_width}]
+place_column $tiles $tiles_x [snap_up $core_y0] $row_gap
 
 # Transpose banks in a row, centred between the stacks and on the core's height
 # The spacing shrinks where the gap between the stacks cannot hold the banks, the nominal spacing and

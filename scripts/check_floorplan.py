@@ -25,6 +25,7 @@ ROUTING_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 SYNCHRONIZER_FLOPS = 2
 # Flops by which the longest scan chain may exceed the shortest
 CHAIN_LENGTH_SPREAD = 4
+MACRO_ROW_GAP_UM = 0.048
 
 
 def bits(name, width):
@@ -286,13 +287,39 @@ def check_macros(report, block, dbu, settings):
             continue
         lefts = sorted({round(inst.getBBox().xMin() / dbu, 3) for inst in insts})
         wrong = []
-        for inst in insts:
-            column = "west" if round(inst.getBBox().xMin() / dbu, 3) == lefts[0] else "east"
-            edge = pin_edge(inst, dbu)
-            if len(lefts) != 2 or edge != column:
-                wrong.append(f"{inst.getName()} ({inst.getOrient()}) in the {column} column has pins {edge}")
-        report.item(f"{group} stack orientation", not wrong,
-                    "west column pins face west, east column pins face east" if not wrong else wrong[0])
+        if group == "tile":
+            if len(lefts) != 1:
+                wrong.append(f"{len(lefts)} columns, at x {' '.join(f'{left:.3f}' for left in lefts)}")
+            for inst in insts:
+                edge = pin_edge(inst, dbu)
+                if edge != "west":
+                    wrong.append(f"{inst.getName()} ({inst.getOrient()}) has pins {edge}")
+            report.item("tile column orientation", not wrong,
+                        "one column, pins face west" if not wrong else wrong[0])
+        else:
+            for inst in insts:
+                column = "west" if round(inst.getBBox().xMin() / dbu, 3) == lefts[0] else "east"
+                edge = pin_edge(inst, dbu)
+                if len(lefts) != 2 or edge != column:
+                    wrong.append(f"{inst.getName()} ({inst.getOrient()}) in the {column} column has pins {edge}")
+            report.item(f"{group} stack orientation", not wrong,
+                        "west column pins face west, east column pins face east" if not wrong else wrong[0])
+        check_row_gap(report, group, insts, dbu)
+
+
+def check_row_gap(report, group, insts, dbu):
+    """Macros stacked in a column stand at least one M4 pitch apart, clear of the lowest pin's spacing."""
+    narrow = []
+    for lower in insts:
+        for upper in insts:
+            a, b = lower.getBBox(), upper.getBBox()
+            if upper is lower or a.xMin() != b.xMin() or b.yMin() < a.yMin():
+                continue
+            gap = (b.yMin() - a.yMax()) / dbu
+            if gap < MACRO_ROW_GAP_UM - 1e-6:
+                narrow.append(f"{upper.getName()} {gap:.3f} um above {lower.getName()}")
+    report.item(f"{group} macro row gap", not narrow,
+                f"at least {MACRO_ROW_GAP_UM} um between rows" if not narrow else narrow[0])
 
 
 def check_routing_layers(report, block, tech, dbu, settings):
