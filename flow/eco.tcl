@@ -23,21 +23,31 @@ proc eco_report {label} {
 }
 
 # Read the routed parasitics at each corner
+# Nets that repair creates get placement estimates. Without them repair timed each new net with no wire
+# at all (EST-0027, and the platform has no wire load model), and buffers it placed across the tile
+# stack got 50 to 80 fF once routed (eco-a0-14c).
+estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_SPEF)
 }
 eco_report "routed"
 
-# Record every cell's master and place before repair
+# Record every cell's master and place, and every net's pins, before repair
+proc eco_net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+}
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  set master [$inst getMaster]
+  dict set before [$inst getName] [list [$master getName] [$master getWidth] [$inst getLocation]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set pins_before [$net getName] [eco_net_pins $net]
 }
 
 # Repair slew, capacitance and fanout, then setup and hold
-# Incremental global routing must start before the first netlist change. It then takes the wires off
-# each net that repair touches and routes those nets again at its end.
-global_route -start_incremental
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
@@ -49,40 +59,75 @@ set ::hold_fix_skip_placement 1
 source $::env(PROJECT_DIR)/flow/hold_fix.tcl
 eco_report "repaired, new cells on estimates"
 
-# Legalize the new, resized and moved cells only
+# Sort the cells into new or moved, swapped in place and untouched
+# A swap to another threshold voltage of the same width keeps the pins exactly, so those cells stay put
+# with their wires. In eco-a0-14c, 1,312 nets that touched only such swaps were routed again, some at
+# twice their length.
 set changed {}
+set swapped 0
 set held {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+  set master [$inst getMaster]
+  if {![dict exists $before $name]} {
     lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    continue
+  }
+  lassign [dict get $before $name] old_master old_width old_location
+  if {$old_width != [$master getWidth] || $old_location ne [$inst getLocation]} {
+    lappend changed $inst
+    continue
+  }
+  if {$old_master ne [$master getName]} {
+    incr swapped
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
 }
+
+# Legalize the new and resized cells only
 detailed_placement {*}$::env(TQ_DETAIL_PLACEMENT_ARGS)
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
-puts "eco: [llength $changed] cells added, resized or moved, [llength $held] held in place"
+puts "eco: [llength $changed] cells added, resized or moved, $swapped swapped in place, [llength $held] held"
 
-# Take the wires off the changed nets
-# Repair has done so for most of them already, since incremental global routing removes the wires of the
-# nets that it marks.
-set destroyed 0
+# Find the nets whose pins changed or moved
+set reroute [dict create]
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set reroute [$net getName] $net
     }
   }
 }
-puts "eco: wires of $destroyed more nets destroyed"
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $reroute [$net getName]]} continue
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [eco_net_pins $net]} {
+    dict set reroute $name $net
+  }
+}
+
+# Mark those nets for incremental global routing and take their wires off
+# The global router marks a net when one of its pins connects, so one pin of each is connected again
+# once the router is listening.
+global_route -start_incremental
+dict for {name net} $reroute {
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $reroute] nets marked for routing"
 
 # Route the changed nets globally
 global_route -end_incremental
