@@ -52,8 +52,9 @@ or flow run that covers it. Bench runs are the ``+test=`` entries of
    * - R6
      - Four 64x256 macros in a row do not fit half the die width.
      - medium
-     - Each group of four is a 2x2 stack with its columns back to back and the pins facing out. The floorplan is drawn to
-       scale from the trial synthesis.
+     - The CCP macros form a 2x2 stack with its columns back to back and the pins facing out. The tile macros stand in
+       one column of four with their pins facing the core, since a 2x2 stack made the far column's data cross it
+       (grt-repair-a0-15). The floorplan is drawn to scale from the trial synthesis.
      - placement run record, layout picture, floorplan check
    * - R7
      - Mixed sizes (4x4, 32x32, 4x4) stall the input, because a lead counted in transform units does not cover the rY

@@ -229,14 +229,25 @@ full pass routed 43,494 um² of cells there (50.6%, run drt-a0-10), and the
 outline was fixed at 411.84 x 257.4 um, which gives 50%. B0 keeps the height, loses
 about 5% of the width at the east edge and lands near 55%.
 
-Each group of four 64x256 macros is a 2x2 stack, 66.5 x 93.6 um, with its two
-columns back to back. The east column is mirrored, so the west column's pins
-face west and the east column's pins face east. The CCP stack stands against
-the north edge about 30 um from the west edge, the transpose banks in a row in
-the middle about 10 um apart, and the tile stack against the south edge about
-30 um from the east edge. The row stage lies between the CCP stack and the
-transpose banks, the column stage east of them, the trellis north and west of
-the tile stack and egress east of it.
+The four CCP macros form a 2x2 stack, 66.5 x 93.6 um, with its two columns
+back to back. The east column is mirrored, so the west column's pins face
+west and the east column's pins face east. The CCP stack stands against the
+north edge about 30 um from the west edge, the transpose banks in a row in
+the middle about 10 um apart, and the four tile macros in one column, 33.25 x
+187.3 um, against the south edge about 30 um from the east edge, with every
+pin facing west. The row stage lies between the CCP stack and the transpose
+banks, the column stage east of them, the trellis north and west of the tile
+column and egress east of it. The rows of each column stand one M4 pitch
+(0.048 um) apart, because the lowest read-data pin of a 64x256 macro lies
+0.048 um above its lower edge and needs 0.072 um to the obstruction of the
+macro below (run drt-a0-14b).
+
+The tiles were first a 2x2 stack like the CCP macros. Every unit that reads
+or writes the tiles lies west of them, so the east column's 512 read-data
+and 512 write-data nets had to cross the stack, where M6 is the only
+horizontal layer above the macros' obstructions. Global routing then kept 40
+gcells over after 30 extra iterations (run grt-repair-a0-15). In one column
+no tile net crosses a macro.
 
 Residual pins are on the west edge above the keep-out, on M4. Reconstructed
 luma and level pins are on the east edge, on M4, in a fixed order and pitch
@@ -246,14 +257,13 @@ at most 381.5 um wide, its eastern tenth starts at 343.35 um. The bound of
 300 um holds for any B0 wider than 334 um, which leaves room for a smaller
 final cell area.
 
-The read data of each tile RAM column goes straight into 512 capture
-registers behind a clock gate of that column. After global placement
+The read data of each pair of tile RAMs goes straight into 512 capture
+registers behind a clock gate of that pair. After global placement
 ``flow/capture_strip.tcl`` moves each group, its gate included, into a strip
-as high as the stack and sized for 40% density (5.4 um wide), and detailed
-placement legalizes it there. Both strips lie on the side of the stack that
-faces the middle of the core, where the capture mux and the trellis are, so
-each gated tree stays on one side of the stack and the read data of the
-east column, which has most of a cycle, crosses the stack. Each tile RAM takes its
+beside its two RAMs, as high as they are and sized for 40% density (5.4 um
+wide), and detailed placement legalizes it there. The strips lie west of the
+tile column, where the capture mux and the trellis are, so each gated tree
+stays beside its RAMs. Each tile RAM takes its
 clock, through a buffer beside its clock pin, from the net of the ungated
 tree whose arrival lies closest to the earliest clock of its write-data
 registers, so that its write inputs need little hold repair while its read
