@@ -556,3 +556,33 @@ that figure.
      - \-
      - \-
      - ``route-a0.rst``
+   * - grt-cong-a0-15
+     - f4eb675
+     - global route of grt-repair-a0-15's input with 3 extra iterations and a congestion report; every overflowing gcell over or beside the tile stack
+     - \-
+     - \-
+     - \-
+     - 55,989 units after 3 iterations, all on M2, M4 and M6
+     - \-
+     - \-
+     - ``route-a0.rst``
+   * - grt-cong-a0-15b
+     - f4eb675
+     - the same with 30 extra iterations and a congestion report; the same 40 gcells and wire length as grt-repair-a0-15, all at x 298 to 380 um and y 1 to 54 um
+     - \-
+     - \-
+     - \-
+     - 40 gcells
+     - \-
+     - \-
+     - ``route-a0.rst``
+   * - grt-m6-a0-15
+     - f4eb675, M6 adjustment 0
+     - the same with the M6 adjustment at 0 instead of 0.1; 0 overflow after 26 extra iterations, 2,991,692 um of wire
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - ``route-a0.rst``
