@@ -37,8 +37,28 @@ set_propagated_clock [all_clocks]
 # Write the timing model
 # The model includes any source latency, so it is set to zero.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -scene $corner -library_name ${design}_$corner -cell_name $design \
-  $views/${design}_$corner.lib
+set lib $views/${design}_$corner.lib
+write_timing_model -scene $corner -library_name ${design}_$corner -cell_name $design $lib
+
+# Remove the supply pins from the model
+# write_timing_model writes VDD and VSS as signal inputs, which the netlist does not have and the
+# kit's libraries never carry, so their groups are cut from the file.
+set stream [open $lib]
+set text [read $stream]
+close $stream
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  set supply [$bterm getName]
+  if {![regsub [format {\n *pin\("%s"\) \{[^{}]*\}} $supply] $text {} text]} {
+    error "views: $corner: no plain pin group for $supply in ${design}_$corner.lib"
+  }
+  puts "views: $corner: removed supply pin $supply from the model"
+}
+set stream [open $lib w]
+puts -nonewline $stream $text
+close $stream
 puts "views: $corner: wrote ${design}_$corner.lib"
 
 # Write the abstract and the netlist once, in the first corner's session
