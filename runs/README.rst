@@ -586,3 +586,43 @@ that figure.
      - \-
      - \-
      - ``route-a0.rst``
+   * - place-a0-16
+     - bb881d5
+     - detailed placement with the tile RAMs in one column, 14 threads (variant a0c)
+     - -51.8
+     - -2,423.4
+     - -12.1
+     - \-
+     - \-
+     - 41,022
+     - ``route-a0.rst``
+   * - cts-a0-16
+     - bb881d5
+     - clock tree of place-a0-16 and its repair in a session of its own, 13 hold buffers
+     - +0.2
+     - 0
+     - +7.4
+     - \-
+     - \-
+     - \-
+     - ``route-a0.rst``
+   * - grt-repair-a0-16
+     - bb881d5
+     - repair stage on global-route parasitics of cts-a0-16; 0 overflow after 3 extra iterations, 2,479,581 um
+     - +0.1
+     - 0
+     - +10.0
+     - 0
+     - \-
+     - \-
+     - ``route-a0.rst``
+   * - ci-16
+     - 1e6c28f
+     - ``make test-layout`` in a build folder of its own, 4 threads beside the flow: 51 minutes, floorplan check 20 of 20 (48.9%), self-tests and scan shift pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 42,502
+     - \-
