@@ -32,7 +32,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=$(NUM_CORES) \
   "DONT_USE_CELLS=$(DONT_USE)"
 
-.PHONY: synth floorplan place cts cts-repair grt-repair route finish early check check-selftest test test-rtl test-layout signoff-ci signoff picture clean \
+.PHONY: synth floorplan place cts cts-repair grt-repair route finish early check check-selftest test test-rtl test-layout signoff-ci signoff signoff-variant picture clean \
   reset-sim reset-sim-selftest scan-sim scan-sim-selftest check-south-selftest
 
 ifeq ($(VARIANT),b0)
@@ -374,18 +374,35 @@ test-layout:
 
 # Rebuild A0 to GDS, then run the sign-off command and the project's own scripts on it. Every step runs,
 # and the target fails if any of them failed.
+# Release run: A0 and B0 from a clean checkout, each to its final database and sign-off, then the pin
+# comparison, the RTL checks and the views. Every stage restarts from its saved database, so a run cut
+# by the end of a session goes on where it stopped. SIGNOFF_ARGS = --record writes runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 signoff:
-	$(MAKE) finish
 	@failed=""; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) || failed="$$failed signoff"; \
-	$(MAKE) check CHECK_ODB=$(FINAL) CHECK_STAGE=final || failed="$$failed check"; \
-	$(MAKE) check-selftest || failed="$$failed check-selftest"; \
-	$(MAKE) scan-sim SCAN_ODB=$(FINAL) || failed="$$failed scan-sim"; \
-	$(MAKE) scan-sim-selftest SCAN_ODB=$(FINAL) || failed="$$failed scan-sim-selftest"; \
-	$(MAKE) reset-sim || failed="$$failed reset-sim"; \
-	$(MAKE) reset-sim-selftest || failed="$$failed reset-sim-selftest"; \
+	$(MAKE) --no-print-directory signoff-variant VARIANT=a0 SIGNOFF_CONFIG=signoff/tq.toml || failed="$$failed a0"; \
+	{ $(MAKE) --no-print-directory b0-outline && \
+	  $(MAKE) --no-print-directory signoff-variant VARIANT=b0 SIGNOFF_CONFIG=signoff/tq_b0.toml; } || failed="$$failed b0"; \
+	$(MAKE) --no-print-directory pins || failed="$$failed pins"; \
+	$(MAKE) --no-print-directory pins-selftest PINS_SELFTEST_ODB=$(PINS_A0_ODB) || failed="$$failed pins-selftest"; \
+	$(MAKE) --no-print-directory reset-sim || failed="$$failed reset-sim"; \
+	$(MAKE) --no-print-directory reset-sim-selftest || failed="$$failed reset-sim-selftest"; \
+	$(MAKE) --no-print-directory views || failed="$$failed views"; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
+
+# One outline: its final database, the sign-off command and the project's own checks on it
+signoff-variant:
+	@failed=""; \
+	$(MAKE) --no-print-directory finish || failed="$$failed finish"; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff-$(VARIANT) || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory check CHECK_ODB=$(FINAL) CHECK_STAGE=final || failed="$$failed check"; \
+	$(MAKE) --no-print-directory check-selftest || failed="$$failed check-selftest"; \
+	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(FINAL) || failed="$$failed scan-sim"; \
+	$(MAKE) --no-print-directory scan-sim-selftest SCAN_ODB=$(FINAL) || failed="$$failed scan-sim-selftest"; \
+	if [ -n "$$failed" ]; then echo "make signoff: $(VARIANT) failed in$$failed"; exit 1; fi; \
+	echo "make signoff: $(VARIANT) passed every step"
 
 PICTURE_ODB ?= $(PLACED)
 PICTURE_NAME ?= placed
