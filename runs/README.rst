@@ -616,6 +616,16 @@ that figure.
      - \-
      - \-
      - ``route-a0.rst``
+   * - drt-a0-16
+     - bb881d5
+     - detailed routing of grt-repair-a0-16 (flow global route: 0 overflow after 2 iterations, setup -115.7 ps), whole schedule in one session, 14 threads, 2 h 5 min, 47.7 GB peak; extraction of the result in a session of its own
+     - -93.6
+     - \-
+     - -13.0
+     - 0
+     - 0
+     - \-
+     - ``route-a0.rst``
    * - ci-16
      - 1e6c28f
      - ``make test-layout`` in a build folder of its own, 4 threads beside the flow: 51 minutes, floorplan check 20 of 20 (48.9%), self-tests and scan shift pass
