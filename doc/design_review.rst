@@ -150,8 +150,10 @@ the flow as built, after the first routed database. Five faults were shown.
        session, and a route that cannot end in one session saves its database after a set number of iterations.
      - release rebuild, recorded with the time of each stage (not run yet). A resumed route of A0 stopped with
        DRT-1231 (drt-a0-14), so a route is not split across sessions. The whole schedule from a cached global
-       route took 1 hour 41 minutes on 14 threads and ended with 4 violations (drt-a0-14b), so a route fits in
-       one session. The finding stays open until the timed release rebuild
+       route took 1 hour 41 minutes on 14 threads and ended with 4 violations (drt-a0-14b), and the rebuild with
+       the tile column went from floorplan to the repaired global route in 1 hour 23 minutes and routed to 0
+       violations in 2 hours 5 minutes (drt-a0-16), so a route fits in one session. The finding stays open until
+       the timed release rebuild
    * - R16
      - The locked goals held the four-lane figures (256, 540 and 796 cycles) and the size the first estimate, so no
        two-lane build could pass.
