@@ -32,22 +32,17 @@ foreach corner $::env(CORNERS) {
 }
 eco_report "routed"
 
-# Record every cell's master and place, and every net's pins, before repair
-proc eco_net_pins {net} {
-  lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
-}
+# Record every cell's master and place before repair
 set before [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   dict set before [$inst getName] [list [$master getName] [$master getWidth] [$inst getLocation]]
 }
-set pins_before [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  dict set pins_before [$net getName] [eco_net_pins $net]
-}
 
 # Repair slew, capacitance and fanout, then setup and hold
+# Incremental global routing must start before the first netlist change, since it routes only the nets
+# that it sees change. Started after repair, it left 320 of 689 changed nets without guides (eco-a0-16).
+global_route -start_incremental
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
@@ -61,8 +56,8 @@ eco_report "repaired, new cells on estimates"
 
 # Sort the cells into new or moved, swapped in place and untouched
 # A swap to another threshold voltage of the same width keeps the pins exactly, so those cells stay put
-# with their wires. In eco-a0-14c, 1,312 nets that touched only such swaps were routed again, some at
-# twice their length.
+# in legalization. The router still takes their nets again (1,312 nets in eco-a0-14c, some routed at
+# twice their length).
 set changed {}
 set swapped 0
 set held {}
@@ -94,40 +89,21 @@ foreach inst $held {
 }
 puts "eco: [llength $changed] cells added, resized or moved, $swapped swapped in place, [llength $held] held"
 
-# Find the nets whose pins changed or moved
-set reroute [dict create]
+# Take the wires off the nets of the new, resized and moved cells
+# Incremental global routing has done so for most of them already.
+set destroyed 0
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set reroute [$net getName] $net
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
     }
   }
 }
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $reroute [$net getName]]} continue
-  set name [$net getName]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [eco_net_pins $net]} {
-    dict set reroute $name $net
-  }
-}
-
-# Mark those nets for incremental global routing and take their wires off
-# The global router marks a net when one of its pins connects, so one pin of each is connected again
-# once the router is listening.
-global_route -start_incremental
-dict for {name net} $reroute {
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $reroute] nets marked for routing"
+puts "eco: wires of $destroyed more nets destroyed"
 
 # Route the changed nets globally
 global_route -end_incremental
