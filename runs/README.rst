@@ -626,6 +626,26 @@ that figure.
      - 0
      - \-
      - ``route-a0.rst``
+   * - eco-a0-16
+     - 1e6c28f
+     - ECO repair on drt-a0-16, incremental global routing started after repair; 320 of 689 changed nets left without guides, stopped by its own check
+     - +0.4 (estimates)
+     - \-
+     - +10.0 (estimates)
+     - \-
+     - \-
+     - \-
+     - ``route-a0.rst``
+   * - eco-a0-16b
+     - 03003ec
+     - the same with incremental routing started before repair; 335 cells changed, 782 nets to route, all with guides; routing session not run
+     - +0.4 (estimates)
+     - \-
+     - +10.0 (estimates)
+     - \-
+     - \-
+     - \-
+     - ``route-a0.rst``
    * - ci-16
      - 1e6c28f
      - ``make test-layout`` in a build folder of its own, 4 threads beside the flow: 51 minutes, floorplan check 20 of 20 (48.9%), self-tests and scan shift pass
