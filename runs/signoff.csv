@@ -15,3 +15,19 @@ tq-a0,setup_slack_ns,-0.537234
 tq-a0,synth_cells,296403
 tq-a0,timed_endpoints,143959
 tq-a0,wire_length_um,2.21911e+06
+tq-a0c,bench_block_cycles,512
+tq-a0c,bench_chroma_latency_cycles,873
+tq-a0c,bench_luma_latency_cycles,873
+tq-a0c,cell_area_um2,42131.2
+tq-a0c,core_area_um2,104521
+tq-a0c,die_area_um2,106008
+tq-a0c,excepted_endpoints,12
+tq-a0c,exceptions,4
+tq-a0c,hold_slack_ns,-0.007919
+tq-a0c,max_delays_ns,0.8
+tq-a0c,period_ns,1
+tq-a0c,power_mw,176.59
+tq-a0c,setup_slack_ns,-0.093649
+tq-a0c,synth_cells,296403
+tq-a0c,timed_endpoints,143959
+tq-a0c,wire_length_um,1.95505e+06
