@@ -646,6 +646,16 @@ that figure.
      - \-
      - \-
      - ``route-a0.rst``
+   * - so-a0-16
+     - bb881d5 layout, c1d9538 configuration
+     - full sign-off run on drt-a0-16: 23 checks pass (routing, drc, lvs, ir, rtl among them); slack, clocks and electrical fail
+     - -93.6 (SS)
+     - -9.0
+     - -7.9 (FF)
+     - \-
+     - 0
+     - 42,131
+     - ``route-a0.rst``
    * - ci-16
      - 1e6c28f
      - ``make test-layout`` in a build folder of its own, 4 threads beside the flow: 51 minutes, floorplan check 20 of 20 (48.9%), self-tests and scan shift pass
