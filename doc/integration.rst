@@ -142,10 +142,10 @@ the supply pins, which your grid must connect to.
      - 0
      - standard-cell rails
 
-The M7 straps are those of commit 20a2b45, which no routed database has yet.
-The block routes no signal above M7. The static
-IR drop of the block must stay within 2% of the supply on each rail, which is
-14 mV at the typical corner's 0.7 V. That figure assumes the following macro
+The block routes no signal above M7. The static IR drop of the block must
+stay within 2% of the supply on each rail, which is 14 mV at the typical
+corner's 0.7 V. On the current A0 database it is 1.91% on VDD (13.4 mV, at
+the transpose banks) and 1.44% on VSS (run so-a0-16). That figure assumes the following macro
 powers, 32 mW in all. If your activity gives the macros more, the drop inside
 the block must be checked again.
 
