@@ -118,6 +118,11 @@ export PRE_CTS_TCL = $(PROJECT_DIR)/flow/pre_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
+# Port registers further than this from the registers' mean clock arrival are moved within the tree
+# after it is built (flow/port_clock.tcl). Sign-off allows 50 ps. On the tree of cts-a0-16, placement
+# parasitics put the rec_data registers 91.5 ps after the mean, where sign-off read 96 ps once routed.
+export PORT_CLOCK_MARGIN_PS ?= 30
+export PORT_CLOCK_REACH_UM ?= 100
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/layer_rc.tcl
 
 # Repair after global routing stopped with DPL-0036 on four of its 821 wire buffers (run grt-a0-7), and

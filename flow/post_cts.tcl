@@ -398,8 +398,18 @@ source $::env(PROJECT_DIR)/flow/clock_repeat.tcl
 global_connect
 detailed_placement {*}$::env(TQ_DETAIL_PLACEMENT_ARGS)
 
-# Order the scan chains by clock branch (flow/scan_order.tcl)
+# Bring the port registers' clock arrival near the registers' mean, where sign-off holds it
+# (flow/port_clock.tcl). No cell is added; clock pins change nets.
+source $::env(PROJECT_DIR)/flow/port_clock.tcl
+proc tq_port_clock_retime {} {
+  sta::network_changed
+  estimate_parasitics -placement
+}
 set_propagated_clock [all_clocks]
+tq_port_clock_retime
+tq_port_clock_balance $block $::env(PORT_CLOCK_MARGIN_PS) $::env(PORT_CLOCK_REACH_UM) 3 tq_port_clock_retime
+
+# Order the scan chains by clock branch (flow/scan_order.tcl)
 if {[env_var_equals FROZEN_NETLIST 1]} {
   puts "Scan order: skipped, the netlist is frozen with its chains"
 } else {
