@@ -82,7 +82,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Legalize the new and resized cells only
+# Legalize the new and resized cells only, with the one free site of the flow's detailed placement on
+# each side (CELL_PAD_IN_SITES_DETAIL_PLACEMENT), which the flow keeps for pin access on M1 and M2. The
+# ECO of eco-a0-16b legalized without it, and its routing session stopped twice with DRT-1231 on scan
+# pins of registers that the ECO had not changed (u_rdoq/k_dist_below[14]/SE, u_col/gather[672]/SI),
+# after 40 and 80 minutes of routing.
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement {*}$::env(TQ_DETAIL_PLACEMENT_ARGS)
 foreach inst $held {
   $inst setPlacementStatus PLACED
