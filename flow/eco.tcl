@@ -43,6 +43,16 @@ foreach inst [$block getInsts] {
 # Incremental global routing must start before the first netlist change, since it routes only the nets
 # that it sees change. Started after repair, it left 320 of 689 changed nets without guides (eco-a0-16).
 global_route -start_incremental
+
+# Bring the port registers' clock arrival near the registers' mean (flow/port_clock.tcl) on the routed
+# timing, in one round with no new timing: the moved pins' nets keep no wires, so a second round would
+# time them without any. Their wires are destroyed below, with those of the changed cells.
+set port_clock_nets {}
+if {![env_var_equals ECO_PORT_CLOCK 0]} {
+  source $::env(PROJECT_DIR)/flow/port_clock.tcl
+  set port_clock_nets [tq_port_clock_balance $block $::env(PORT_CLOCK_MARGIN_PS) $::env(PORT_CLOCK_REACH_UM) 1 ""]
+}
+
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
@@ -107,6 +117,17 @@ foreach inst $changed {
       odb::dbWire_destroy $wire
       incr destroyed
     }
+  }
+}
+foreach name $port_clock_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: clock net $name of the port-clock step not found"
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
   }
 }
 puts "eco: wires of $destroyed more nets destroyed"

@@ -378,7 +378,7 @@ proc tq_pc_round {block label margin reach registers changed_name visited_name} 
 }
 
 # Balance in rounds, each timed again by the command retime, until no move is left or rounds run out.
-# Returns the names of the nets that changed.
+# With retime empty, the moves are not timed again. Returns the names of the nets that changed.
 proc tq_port_clock_balance {block margin reach rounds retime} {
   set changed [dict create]
   set visited [dict create]
@@ -387,9 +387,15 @@ proc tq_port_clock_balance {block margin reach rounds retime} {
     if {![tq_pc_round $block "round $round" $margin $reach $registers changed visited]} {
       break
     }
-    {*}$retime
+    if {$retime ne ""} {
+      {*}$retime
+    }
   }
-  tq_port_clock_report $block after $margin $registers
+  if {$retime ne ""} {
+    tq_port_clock_report $block after $margin $registers
+  } else {
+    puts "port_clock: not timed again after the moves"
+  }
   puts "port_clock: [dict size $changed] nets changed"
   return [dict keys $changed]
 }
