@@ -85,8 +85,9 @@ route: cts
 # The router's own database is kept as 5_2_route_drt.odb. flow/eco_extract.tcl writes its SPEF in a
 # session of its own, flow/eco.tcl repairs against it and writes 5_2_eco_placed.odb with the changed nets
 # unrouted, flow/eco_route.tcl routes them, and flow/eco_extract.tcl times the result. Where that leaves
-# a slack below zero worse than before, or more slew or capacitance violations, scripts/eco_gate.py stops
-# the stage (eco-a0-14c doubled the setup miss). Otherwise 5_2_eco.odb
+# a slack below zero worse than before, more slew or capacitance violations, or any routing violation,
+# scripts/eco_gate.py stops the stage (eco-a0-14c doubled the setup miss, and the routing session of
+# eco-a0-16b left 1,790 violations). Otherwise 5_2_eco.odb
 # takes the place of 5_2_route.odb, so fill and the final stage start from it. A new route removes the
 # kept copy. eco-stage and finish-stage run the same steps from the saved databases alone, without the
 # stock flow's checks of the earlier stages.
@@ -108,7 +109,7 @@ eco-stage:
 	@test -f $(RESULTS)/5_2_eco.odb || { echo "eco: $(RESULTS)/5_2_eco.odb was not written"; exit 1; }
 	ECO_INPUT=5_2_eco.odb ECO_SPEF=5_2_eco.spef \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_check
-	python3 scripts/eco_gate.py $(LOGS)/5_2_eco_extract.log $(LOGS)/5_2_eco_check.log
+	python3 scripts/eco_gate.py $(LOGS)/5_2_eco_extract.log $(LOGS)/5_2_eco_check.log $(LOGS)/5_2_eco_route.log
 	cp $(RESULTS)/5_2_eco.odb $(ROUTED)
 
 finish: eco

@@ -229,6 +229,19 @@ full pass routed 43,494 um² of cells there (50.6%, run drt-a0-10), and the
 outline was fixed at 411.84 x 257.4 um, which gives 50%. B0 keeps the height, loses
 about 5% of the width at the east edge and lands near 55%.
 
+B0's width follows from A0's final cell area (``make b0-outline``,
+``scripts/b0_outline.py``). On the final database of run drt-a0-16 it read
+42,452 um² of cells, 48.8% of A0's 86,991 um² of free area. At 55% the same
+cells need 77,186 um² free. The height, the macros and the keep-out do not
+change, so the width comes to 373.421 um, rounded up to a whole site at
+373.464 um: a die of 96,130 um² against the limit of 98,200 um², with 77,196
+um² free (54.99%). The strip taken off the east edge is 38.4 um, 9.3% of A0's
+width, more than the requirements' 'about 5%', since the macros and the
+keep-out take the same area in both outlines; the 55% target governs. The
+width follows the cell area of whichever database is A0's final one, so a
+post-route ECO of A0 that changes its cells moves B0's width a little, and
+``make signoff`` runs ``make b0-outline`` again before it builds B0.
+
 The four CCP macros form a 2x2 stack, 66.5 x 93.6 um, with its two columns
 back to back. The east column is mirrored, so the west column's pins face
 west and the east column's pins face east. The CCP stack stands against the

@@ -20,15 +20,30 @@ def read_figures(path):
             "slew": int(match.group(4)), "capacitance": int(match.group(5))}
 
 
+ROUTE_LINE = re.compile(r"^eco_route: (\d+) violations open$")
+
+
+def read_route_violations(path):
+    with open(path) as log:
+        found = [ROUTE_LINE.match(line.strip()) for line in log]
+    found = [match for match in found if match]
+    if len(found) != 1:
+        sys.exit(f"eco_gate: FAIL, {path} has {len(found)} violation lines of flow/eco_route.tcl, expected 1")
+    return int(found[0].group(1))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Fail where the ECO left timing worse than it found it")
     parser.add_argument("before", help="log of the extraction of the ECO's input")
     parser.add_argument("after", help="log of the extraction of the ECO's result")
+    parser.add_argument("route", help="log of the ECO's routing session (flow/eco_route.tcl)")
     parser.add_argument("--tolerance-ps", type=float, default=5.0)
     args = parser.parse_args()
 
     before = read_figures(args.before)
     after = read_figures(args.after)
+    violations = read_route_violations(args.route)
+    print(f"eco_gate: the routing session left {violations} violations", flush=True)
     for figures in (before, after):
         print(f"eco_gate: {figures['database']}: setup {figures['setup']:.1f} ps, hold {figures['hold']:.1f} ps, "
               f"{figures['slew']} slew and {figures['capacitance']} capacitance violations", flush=True)
@@ -44,6 +59,9 @@ def main():
     if after["capacitance"] > before["capacitance"]:
         worse.append(f"{after['capacitance']} capacitance violations against {before['capacitance']} before")
 
+    # The router's input had none, so any violation left is the ECO's
+    if violations:
+        worse.append(f"{violations} routing violations")
     if worse:
         print(f"eco_gate: FAIL, the ECO left {'; '.join(worse)}", flush=True)
         sys.exit(1)
