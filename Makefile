@@ -36,8 +36,19 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   reset-sim reset-sim-selftest scan-sim scan-sim-selftest check-south-selftest
 
 ifeq ($(VARIANT),b0)
+# With SYNTH_NETLIST_FILES the platform's synthesis copies the netlist and writes no canonical RTLIL, and
+# copies the SDC afresh each time, so every later stage target found synthesis out of date and ran the
+# floorplan and placement of B0 again. Where the copy ran, an empty stand-in for the RTLIL is dated ahead
+# of the copies and the netlist database after them, so that later targets find them current.
 synth: b0-netlist
-	$(ORFS) synth
+	@before=$$(stat -c %Y $(RESULTS)/1_synth.odb 2>/dev/null); \
+	$(ORFS) synth || exit 1; \
+	if [ "$$before" != "$$(stat -c %Y $(RESULTS)/1_synth.odb)" ]; then \
+	  touch $(RESULTS)/1_1_yosys_canonicalize.rtlil; sleep 1; \
+	  touch $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc; sleep 1; \
+	  touch $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc; \
+	  echo "synth: B0 netlist read, copies dated for the later stages"; \
+	fi
 else
 synth:
 	@mkdir -p $(BUILD)
