@@ -327,7 +327,7 @@ proc tq_pc_round {block label margin reach registers changed_name visited_name} 
     }
     puts [format "port_clock: gate %s (%d registers, %+.1f to %+.1f ps): clock %.1f ps from %s, now %s, %.1f ps, nearest sink %.1f um" \
       [$gate getName] [llength $below] $low $high $now [[$clk getNet] getName] [$net getName] $arrival $d]
-    lappend moves [list $clk $net]
+    lappend moves [list $clk $net 0.0]
   }
   # A single register joins the net of the tree, within a reach of at most 40 um, whose nearest sink is
   # clocked nearest to the mean, and never a net that it has left. At most four registers join one net
@@ -363,32 +363,77 @@ proc tq_pc_round {block label margin reach registers changed_name visited_name} 
     puts [format "port_clock: register %s (%+.1f ps) from %s to %s, whose nearest sink is clocked at %.1f ps, %.1f um away" \
       [$flop getName] $error [[$clk getNet] getName] [$net getName] $arrival $d]
     dict incr joined [$net getName]
-    lappend moves [list $clk $net]
+    lappend moves [list $clk $net $error]
   }
 
+  set applied {}
   foreach move $moves {
-    lassign $move iterm net
-    dict set changed [[$iterm getNet] getName] 1
+    lassign $move iterm net error
+    set old [$iterm getNet]
+    dict set changed [$old getName] 1
     dict set changed [$net getName] 1
     $iterm disconnect
     $iterm connect $net
+    lappend applied [list $iterm $old $net $error]
   }
   puts "port_clock: $label: [llength $moves] clock pins moved"
-  return [llength $moves]
+  return [list $worst $applied]
 }
 
 # Balance in rounds, each timed again by the command retime, until no move is left or rounds run out.
-# With retime empty, the moves are not timed again. Returns the names of the nets that changed.
+# After each round, a register that came out further from the mean than before its move goes back to
+# its net. A round that still leaves the worst port register further from the mean than it found it is
+# undone, and the step ends there: on B0's first tree (cts-b0-1) three rounds without this guard took the worst from
+# +138.0 to +177.1 ps, since registers moved onto a net delay every other load of it. With retime
+# empty, one round is made and not timed again. Returns the names of the nets that changed.
 proc tq_port_clock_balance {block margin reach rounds retime} {
   set changed [dict create]
   set visited [dict create]
   set registers [tq_pc_port_registers $block]
+  if {$retime eq ""} {
+    set rounds 1
+  }
+  set last {}
   for {set round 1} {$round <= $rounds} {incr round} {
-    if {![tq_pc_round $block "round $round" $margin $reach $registers changed visited]} {
+    lassign [tq_pc_round $block "round $round" $margin $reach $registers changed visited] worst applied
+    if {![llength $applied]} {
       break
     }
-    if {$retime ne ""} {
+    if {$retime eq ""} {
+      break
+    }
+    {*}$retime
+
+    # Take back each move that left its own register further from the mean than before
+    set mean [tq_pc_mean_arrival $block]
+    set kept {}
+    set taken_back 0
+    foreach move $applied {
+      lassign $move iterm old net error
+      set inst [$iterm getInst]
+      if {[tq_pc_is_register $inst] && abs([tq_pc_arrival $iterm] - $mean) > abs($error)} {
+        $iterm disconnect
+        $iterm connect $old
+        incr taken_back
+      } else {
+        lappend kept $move
+      }
+    }
+    if {$taken_back} {
+      puts "port_clock: round $round: $taken_back moves taken back, their registers came out further from the mean"
       {*}$retime
+    }
+    set applied $kept
+    lassign [tq_port_clock_report $block "after round $round" $margin $registers] mean ignored over now
+    if {abs($now) > abs($worst)} {
+      foreach move [lreverse $applied] {
+        lassign $move iterm old net
+        $iterm disconnect
+        $iterm connect $old
+      }
+      {*}$retime
+      puts [format "port_clock: round %d undone, it took the worst from %+.1f to %+.1f ps" $round $worst $now]
+      break
     }
   }
   if {$retime ne ""} {
