@@ -400,14 +400,24 @@ detailed_placement {*}$::env(TQ_DETAIL_PLACEMENT_ARGS)
 
 # Bring the port registers' clock arrival near the registers' mean, where sign-off holds it
 # (flow/port_clock.tcl). No cell is added; clock pins change nets.
+# The timer follows each connection as it is made, so a round is timed again by new estimates alone.
+# sta::network_changed must not be used here: after it the constraints read above were gone, and the
+# tree's database of cts-b0-1 was written with an empty SDC, so that its repairs timed nothing.
 source $::env(PROJECT_DIR)/flow/port_clock.tcl
 proc tq_port_clock_retime {} {
-  sta::network_changed
   estimate_parasitics -placement
 }
 set_propagated_clock [all_clocks]
 tq_port_clock_retime
 tq_port_clock_balance $block $::env(PORT_CLOCK_MARGIN_PS) $::env(PORT_CLOCK_REACH_UM) 3 tq_port_clock_retime
+set sdc_check [file join $::env(RESULTS_DIR) 4_1_port_clock_check.sdc]
+write_sdc -no_timestamp $sdc_check
+set sdc_text [read [set sdc_file [open $sdc_check]]]
+close $sdc_file
+file delete $sdc_check
+if {[regexp -all {create_clock } $sdc_text] != 1 || [regexp -all {set_input_delay } $sdc_text] < 100} {
+  error "post_cts: the constraints did not survive the port-clock step"
+}
 
 # Order the scan chains by clock branch (flow/scan_order.tcl)
 if {[env_var_equals FROZEN_NETLIST 1]} {
