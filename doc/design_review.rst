@@ -141,7 +141,9 @@ the flow as built, after the first routed database. Five faults were shown.
        clock tree, and shifts the transpose row, so about 12% of the cells are placed again anyway.
      - medium
      - B0 is a full placement and route of the frozen netlist in its own outline.
-     - B0 sign-off run and the hold figures of its clock-tree stage (not run yet)
+     - B0 sign-off run and the hold figures of its clock-tree stage (not run yet). B0 was placed in full from
+       A0's netlist (place-b0-1, floorplan and scan check 20 of 20); its first tree was discarded (cts-b0-1,
+       ``runs/route-b0.rst``)
    * - R15
      - A clean rebuild of A0 and B0 with both sign-off runs takes longer than one working session, and a route cut by
        the end of a session is lost.

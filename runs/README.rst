@@ -666,3 +666,53 @@ that figure.
      - \-
      - 42,502
      - \-
+   * - eco-a0-16b route
+     - 03003ec
+     - routing session of the ECO on drt-a0-16: 3 hours 17 minutes in three rounds (two stops on DRT-1231), 1,790 violations left from iteration 3 on; set aside, not signed off
+     - -90.0 (extracted)
+     - \-
+     - +6.6 (extracted)
+     - \-
+     - 1,790
+     - \-
+     - ``route-a0.rst``
+   * - port-clock-a0
+     - 3009375
+     - port-clock step alone on cts-a0-16's database: worst port register +96.0 to +45.1 ps against the mean, placement parasitics
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``route-a0.rst``
+   * - b0-outline-1
+     - 14bf7b7
+     - ``make b0-outline`` on drt-a0-16's final database: 373.464 x 257.4 um, 96,130 um², strip 38.4 um
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 42,452 (A0)
+     - ``route-b0.rst``
+   * - place-b0-1
+     - 14bf7b7
+     - B0 floorplan and placement from A0's netlist; floorplan and scan check 20 of 20 (53.1%)
+     - -43 (placer estimate)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 40,969
+     - ``route-b0.rst``
+   * - cts-b0-1
+     - 14bf7b7
+     - B0 tree with the first port-clock step, which dropped the constraints; repairs timed nothing; global route 0 overflow, 2,531,101 um; discarded
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - ``route-b0.rst``

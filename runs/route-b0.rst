@@ -1,0 +1,78 @@
+B0 runs
+=======
+
+B0 places and routes A0's final netlist in a narrower outline of the same
+height (``doc/plan.rst``). Each section names the run, the commit of the
+files it used and what it decided. Slack is from OpenROAD at SS for setup
+and FF for hold unless the section says otherwise.
+
+Outline (b0-outline-1)
+----------------------
+
+``make b0-outline`` on the final database of drt-a0-16, files of commit
+14bf7b7::
+
+    b0_outline: A0 411.840 x 257.400 um, 42452 um2 of cells, 13572 um2 of macros, 4003 um2 of keep-out in the core
+    b0_outline: A0 utilization 48.80% of 86991 um2 free
+    b0_outline: 373.421 um gives 55%, rounded up to 373.464 um (6916 sites of 0.054 um)
+    b0_outline: B0 373.464 x 257.400 um, die area 96130 um2, 77196 um2 free, utilization 54.99%
+    b0_outline: strip removed from A0 38.376 um, 9.32% of its width
+    b0_outline: PASS, 373.464 um is within the B0 limit of 381.5 um
+
+Netlist, floorplan and placement (place-b0-1)
+---------------------------------------------
+
+The netlist is that of drt-a0-16's final database, written by
+``make b0-netlist`` without taps and fillers, with A0's scan chain list.
+The floorplan step read 300,420 instances, restored 574,197 hierarchical
+names (``flow/b0_names.tcl``), removed 2,896 instances that drive nothing
+(the clock tree's dummy loads among them) and the 21,730 buffers of A0's
+tree, repair and hold fixing, so that B0 buffers and builds its tree
+afresh. Scan swap and stitching were skipped (the netlist is frozen with
+its chains). Placement ran on 5 threads beside A0's ECO routing session,
+files of commit 14bf7b7.
+
+Global placement ended with a timing-driven worst slack of -43 ps on its
+estimate; detailed placement left an HPWL of 1,647,394 um (A0's
+place-a0-16: 1,588,459 um). The capture strips stood west of the tile
+column as in A0. ``make check`` on the placed database passed all 20
+items: utilization 53.1% (40,969 um² of cells in 77,163 um² free, against
+55 ± 2%), SLVT share 20.6%, the keep-out, pins on their sides and layers
+with the south row ending at 299.54 um (B0's eastern tenth starts at
+343.35 um), the east pins in A0's order at 0.768 um, both macro stacks'
+orientation and row gaps, and 16 chains of 2,194 or 2,195 flops.
+
+The stage targets of B0 read the copied netlist again each time, since
+the platform's synthesis of a given netlist writes no canonical RTLIL and
+copies the SDC afresh: ``make place VARIANT=b0`` ran the floorplan a second
+time, and ``make cts VARIANT=b0`` started floorplan and placement a third
+time before it was stopped. The later steps of this build were run by the
+steps' own targets (``do-4_1_cts``, ``make grt-repair``, ``do-5_1_grt``).
+Commit 9a75914 dates the copies so that the stage targets find them
+current; that change has not been run yet.
+
+Clock tree with dropped constraints (cts-b0-1, discarded)
+----------------------------------------------------------
+
+The first tree of B0 ran with the port-clock step of commit 14bf7b7, whose
+rounds were timed after ``sta::network_changed``. Before the step the tree
+put the port registers up to 138 ps after the mean (``u_ingress``'s
+``pin_valid_raw`` and ``res_ready``, and ``u_egress``'s level registers at
++60 to +120 ps)::
+
+    port_clock: round 1: 387 port registers, mean arrival 452.4 ps, 259 beyond 30 ps, worst +138.0 ps at u_ingress/pin_valid_raw$_SDFF_PP0_
+    port_clock: after: 387 port registers, mean arrival 453.3 ps, 228 beyond 30 ps, worst +177.1 ps at u_egress.lvl_data\[87\]$_DFFE_PP_
+
+The step made it worse, and the tree's database was written with an SDC
+that held only ``current_design`` (735 bytes against 132 KB on A0): the
+repair sessions after the tree then timed nothing, and read setup and
+hold as 1e30 ps. Global routing of that database converged to 0 overflow
+after extra iterations, with 2,531,101 um of wire (A0's grt-repair-a0-16:
+2,479,581 um) and M2 at 63.5% of its resources. The detailed route was
+stopped and the database set aside. Commits 683841b and 3009375 fix the
+step (no ``sta::network_changed``, moves that make things worse are taken
+back, and the stage stops if the constraints are gone).
+
+The tree's arrivals were not read further: why the level registers of
+``u_egress`` are 60 to 120 ps late on B0's tree while A0's tree put them
+within 15 ps of the mean is open.
