@@ -306,13 +306,13 @@ proc tq_pc_round {block label margin reach registers changed_name visited_name} 
     set low [lindex $errors 0]
     set high [lindex $errors end]
     set error [expr {($low + $high) / 2.0}]
-    set worst [expr {max(abs($low), abs($high))}]
+    set group_worst [expr {max(abs($low), abs($high))}]
     set clk [$gate findITerm CLK]
     set now [tq_pc_arrival $clk]
     lassign [tq_pc_choose_net $tree $clk [expr {$now - $error}] $reach $dbu] net arrival d
     set shift [expr {$net eq "" ? 0.0 : $arrival - $now}]
     set expected [expr {max(abs($low + $shift), abs($high + $shift))}]
-    if {$expected > $worst - 5.0} {
+    if {$expected > $group_worst - 5.0} {
       puts [format "port_clock: gate %s (%d registers, %+.1f to %+.1f ps): no net of the tree within %.0f um comes nearer, left as it is" \
         [$gate getName] [llength $below] $low $high $reach]
       # Its registers are moved one by one within its own subtree instead, from this round on
