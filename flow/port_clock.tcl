@@ -9,8 +9,9 @@
 #
 # tq_port_clock_balance moves each port register that lies further than the margin from the mean within
 # the tree, with no new cell:
-# - a clock gate whose registers are all port registers takes its clock from the net of the ungated tree,
-#   within the reach, that brings the middle of its registers' range nearest to the mean;
+# - a clock gate above such a register takes its clock from the net of the ungated tree, within the reach,
+#   that brings the middle of its port registers' range nearest to the mean (its other registers move with
+#   it, and the repair after the tree takes their paths);
 # - any other such register goes onto the net, within 40 um at most, whose nearest sink's arrival lies
 #   nearest to the mean: a net of the ungated tree for an ungated register, a net below its own gate for a
 #   gated one. Only buffers are passed, so no register changes its gate or the polarity of its clock.
@@ -282,14 +283,9 @@ proc tq_pc_round {block label margin reach registers changed_name visited_name} 
     set gate [tq_pc_gate_above $flop]
     if {$gate ne "" && ![dict exists $visited gate:[$gate getName]]
         && [lindex [tq_pc_clock_source [$gate findITerm CLK]] 0] eq "root"} {
-      set below [tq_pc_gate_registers $gate]
-      set all_ports [expr {[llength $below] > 0}]
-      foreach other $below {
-        if {![dict exists $is_port [$other getName]]} {
-          set all_ports 0
-        }
-      }
-      if {$all_ports} {
+      # The gate moves all of its registers, port registers or not; the repair after the tree takes
+      # the others' paths
+      if {[llength [tq_pc_gate_registers $gate]]} {
         dict set gates [$gate getName] $gate
         continue
       }
@@ -302,7 +298,8 @@ proc tq_pc_round {block label margin reach registers changed_name visited_name} 
   foreach gate [dict values $gates] {
     # The registers of one gate spread over tens of ps, so the gate aims at the middle of their range
     set below [tq_pc_gate_registers $gate]
-    set errors [lsort -real [lmap flop $below {expr {[tq_pc_arrival [$flop findITerm CLK]] - $mean}}]]
+    set ports [lmap flop $below {expr {[dict exists $is_port [$flop getName]] ? $flop : [continue]}}]
+    set errors [lsort -real [lmap flop $ports {expr {[tq_pc_arrival [$flop findITerm CLK]] - $mean}}]]
     set low [lindex $errors 0]
     set high [lindex $errors end]
     set error [expr {($low + $high) / 2.0}]
@@ -313,11 +310,11 @@ proc tq_pc_round {block label margin reach registers changed_name visited_name} 
     set shift [expr {$net eq "" ? 0.0 : $arrival - $now}]
     set expected [expr {max(abs($low + $shift), abs($high + $shift))}]
     if {$expected > $group_worst - 5.0} {
-      puts [format "port_clock: gate %s (%d registers, %+.1f to %+.1f ps): no net of the tree within %.0f um comes nearer, left as it is" \
-        [$gate getName] [llength $below] $low $high $reach]
+      puts [format "port_clock: gate %s (%d port registers of %d, %+.1f to %+.1f ps): no net of the tree within %.0f um comes nearer, left as it is" \
+        [$gate getName] [llength $ports] [llength $below] $low $high $reach]
       # Its registers are moved one by one within its own subtree instead, from this round on
       dict set visited gate:[$gate getName] 1
-      foreach flop $below {
+      foreach flop $ports {
         set flop_error [expr {[tq_pc_arrival [$flop findITerm CLK]] - $mean}]
         if {abs($flop_error) > $margin} {
           lappend singles [list $flop $flop_error]
@@ -325,8 +322,8 @@ proc tq_pc_round {block label margin reach registers changed_name visited_name} 
       }
       continue
     }
-    puts [format "port_clock: gate %s (%d registers, %+.1f to %+.1f ps): clock %.1f ps from %s, now %s, %.1f ps, nearest sink %.1f um" \
-      [$gate getName] [llength $below] $low $high $now [[$clk getNet] getName] [$net getName] $arrival $d]
+    puts [format "port_clock: gate %s (%d port registers of %d, %+.1f to %+.1f ps): clock %.1f ps from %s, now %s, %.1f ps, nearest sink %.1f um" \
+      [$gate getName] [llength $ports] [llength $below] $low $high $now [[$clk getNet] getName] [$net getName] $arrival $d]
     lappend moves [list $clk $net 0.0]
   }
   # A single register joins the net of the tree, within a reach of at most 40 um, whose nearest sink is
