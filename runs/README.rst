@@ -716,3 +716,23 @@ that figure.
      - \-
      - \-
      - ``route-b0.rst``
+   * - cts-b0-2
+     - 3009375
+     - B0 tree from place-b0-1 with the constraints kept; the port-clock step undid its own round (fixed in 04e9692), worst port register +148.2 ps on placement parasitics
+     - see ``route-b0.rst``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``route-b0.rst``
+   * - port-clock-b0
+     - 41caad1
+     - port-clock step alone on cts-b0-2's database: worst port register +148.2 to -42.5 ps, 2 beyond 30 ps, placement parasitics
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``route-b0.rst``

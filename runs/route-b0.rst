@@ -76,3 +76,35 @@ back, and the stage stops if the constraints are gone).
 The tree's arrivals were not read further: why the level registers of
 ``u_egress`` are 60 to 120 ps late on B0's tree while A0's tree put them
 within 15 ps of the mean is open.
+
+Clock tree (cts-b0-2) and the port-clock step on it
+----------------------------------------------------
+
+The second tree ran from the same placement with the step of commit
+3009375, whose constraints now survive (the tree's SDC holds its clock).
+The step undid its own first round there, because it compared the round's
+result with the last gate's worst instead of the round's (fixed in commit
+04e9692), so the tree kept its own arrivals::
+
+    port_clock: round 1: 387 port registers, mean arrival 523.9 ps, 259 beyond 30 ps, worst +148.2 ps at u_ingress/pin_valid_raw$_SDFF_PP0_
+    port_clock: after round 1: 387 port registers, mean arrival 524.4 ps, 224 beyond 30 ps, worst +121.4 ps at u_egress.skid_data\[84\]$_DFFE_PP_
+    port_clock: round 1 undone, it took the worst from +37.8 to +121.4 ps
+
+Most of the late port registers are the level and skid registers of
+``u_egress``, 226 of the 343 registers below the gate ``u_egress.u_gate``,
+all 63 to 65 ps late. The step moved a gate only where all of its
+registers were port registers, so it left this one alone. It now moves any
+gate above a late port register by the range of that gate's port
+registers, and its other registers move with it (commit 41caad1). The
+step alone, run on
+the database of cts-b0-2 with placement parasitics in a session of its
+own::
+
+    port_clock: gate u_ccp/u_gate_rec.u_icg (68 port registers of 68, +25.9 to +37.8 ps): clock 445.9 ps from delaynet_16_clk, now delaynet_18_clk, 415.3 ps, nearest sink 9.7 um
+    port_clock: gate u_egress.u_gate.u_icg (226 port registers of 343, +63.1 to +65.4 ps): clock 466.1 ps from clkrep_net_555224, now clknet_3_4_0_clk_regs, 385.4 ps, nearest sink 28.1 um
+    port_clock: after round 1: 387 port registers, mean arrival 523.3 ps, 2 beyond 30 ps, worst -42.5 ps at u_ingress/res_ready$_SDFF_PP0_
+
+On A0's tree (cts-a0-16) the same version still ends at +45.1 ps. The
+B0 build went on with the tree of cts-b0-2 as it was built (worst port
+register +148.2 ps on placement parasitics), so its sign-off will miss the
+port skew; the step reaches B0 through its next tree.
