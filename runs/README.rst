@@ -736,3 +736,13 @@ that figure.
      - \-
      - \-
      - ``route-b0.rst``
+   * - grt-repair-b0-2
+     - 3009375
+     - B0 repairs and global route on cts-b0-2: 1,058 hold buffers after the tree; 0 overflow after 4 extra iterations, 2,565,582 um
+     - -110.3 (flow's global route)
+     - \-
+     - +3.6
+     - 0
+     - \-
+     - \-
+     - ``route-b0.rst``

@@ -108,3 +108,25 @@ On A0's tree (cts-a0-16) the same version still ends at +45.1 ps. The
 B0 build went on with the tree of cts-b0-2 as it was built (worst port
 register +148.2 ps on placement parasitics), so its sign-off will miss the
 port skew; the step reaches B0 through its next tree.
+
+Repairs and global route of cts-b0-2 (grt-repair-b0-2)
+------------------------------------------------------
+
+On 14 threads with nothing else running, from the placed database: tree
+7 minutes, repair on placement parasitics 10 minutes, repair on
+global-route parasitics 9 minutes, the flow's global route 7 minutes.
+
+The repair after the tree ended at setup -30.2 ps and hold +8.8 ps, with
+1,058 hold buffers (A0's cts-a0-16: 13); the tree's spread, which puts the
+egress registers 60 ps late, is the likely cause, but the hold endpoints
+were not read. The repair stage on global-route parasitics::
+
+    grt_repair: global route before repair: setup -125.1 ps, hold -18.4 ps, 132 slew and 0 capacitance violations
+    grt_repair: after repair_design: setup -15.9 ps, hold -43.3 ps, 0 slew and 0 capacitance violations
+    grt_repair: after repair_timing: setup 0.6 ps, hold 10.0 ps, 0 slew and 0 capacitance violations
+
+The flow's global route then converged to 0 overflow after 4 extra
+iterations with 2,565,582 um of wire (A0's grt-repair-a0-16: 2,479,581 um)
+and M2 at 64.0% of its resources, and read setup -110.3 ps and hold
++3.6 ps (``flow/grt_report.tcl``; A0: -115.7 and +2.1 ps). Detailed
+routing started at once, with the router's whole schedule.
