@@ -476,8 +476,14 @@ def check_netlist(report, a0, b0):
     listing(report, "A0 cells missing from B0", [f"{name}  {a0_net.cells[name].name}" for name in removed])
 
     # Masters of another function
+    # A buffer or inverter of A0 may be removed and another added under the same name: B0's clock tree
+    # names its cells as A0's did (clkload1023 is an inverter in A0 and a buffer in B0). Such pairs are
+    # left to the check of pin connections, which traces the nets through buffers and inverters.
     kept = [name for name in a0_net.cells if name in b0_net.cells]
-    changed = sorted(name for name in kept if a0_net.cells[name].function != b0_net.cells[name].function)
+    reused = [name for name in kept if a0_net.cells[name].repeater and b0_net.cells[name].repeater
+              and a0_net.cells[name].function != b0_net.cells[name].function]
+    changed = sorted(name for name in kept if a0_net.cells[name].function != b0_net.cells[name].function
+                     and not (a0_net.cells[name].repeater and b0_net.cells[name].repeater))
     resized = sum(1 for name in kept if a0_net.cells[name].name != b0_net.cells[name].name)
     if changed:
         name = changed[0]
@@ -486,7 +492,8 @@ def check_netlist(report, a0, b0):
                     f"{a0_net.cells[name].name} in A0, {b0_net.cells[name].name} in B0")
     else:
         report.item("cell functions", bool(kept),
-                    f"{len(kept):,} cells in both, {resized:,} of them on another drive strength or Vt")
+                    f"{len(kept):,} cells in both, {resized:,} of them on another drive strength or Vt, "
+                    f"{len(reused):,} buffer or inverter names used for the other kind")
     listing(report, "A0 cells of another function in B0",
             [f"{name}  {a0_net.cells[name].name}  {b0_net.cells[name].name}" for name in changed])
 
