@@ -746,3 +746,13 @@ that figure.
      - \-
      - \-
      - ``route-b0.rst``
+   * - drt-b0-2
+     - 3009375
+     - B0 detailed route, whole schedule in one session (1 hour 49 minutes, 48.8 GB): 1 violation left (M3 spacing to the keep-out's obstruction); final database: check 20 of 20 (55.4%), scan shift 16 of 16, pin comparison 15 of 15
+     - \-
+     - \-
+     - \-
+     - \-
+     - 1
+     - 42,752
+     - ``route-b0.rst``

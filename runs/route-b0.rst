@@ -130,3 +130,46 @@ iterations with 2,565,582 um of wire (A0's grt-repair-a0-16: 2,479,581 um)
 and M2 at 64.0% of its resources, and read setup -110.3 ps and hold
 +3.6 ps (``flow/grt_report.tcl``; A0: -115.7 and +2.1 ps). Detailed
 routing started at once, with the router's whole schedule.
+
+Detailed route and final database (drt-b0-2)
+---------------------------------------------
+
+The whole schedule in one session on 14 threads, from the flow's global
+route of cts-b0-2 (commit 3009375), 1 hour 49 minutes with a peak of
+48.8 GB (swap in use). Violations after each iteration::
+
+    67,690 (iteration 0, 27 min), 7,460 (1, 50 min), 4,556 (2, 16 min), 92 (3, 7 min), 6, 5, 5, then 1 to iteration 64
+
+The one violation left is an M3 spacing between ``u_col/gather[1469]``
+and the routing obstruction of the keep-out, at (56.34, 64.35) um, on the
+keep-out's north edge::
+
+    violation type: Metal Spacing
+        srcs: obstruction: (7 times) net:u_col/gather\[1469\]
+        bbox = (56.3400, 64.3500) - (56.3580, 64.3630) on Layer M3
+
+The router cannot move an obstruction, so the wire has to move; no ECO has
+been run for it. The finish stage wrote the final database and GDS. The
+flow's final report read B0's SPEF with 1,000 or more instances not found
+(STA-1648, for example ``u_rdoq/_64734_``), which A0's did not; sign-off
+extracts its own parasitics, and the names were not followed further.
+
+The project's own checks on the final database:
+
+- ``make check CHECK_STAGE=final``: 20 of 20, utilization 55.4% (42,752
+  um² of cells in 77,163 um² free, against 55 ± 2%), SLVT share 20.2% of
+  307,223 cells, 16 chains of 2,194 or 2,195 flops.
+- ``make scan-sim``: all 16 chains shift a pattern through and out
+  (inverted, as the scan flops have only QN), on B0's final netlist.
+- ``make pins`` (A0: drt-a0-16's final database): 15 of 15 items once the
+  comparison accepted buffer and inverter names reused for the other kind
+  (commit 85b9230); before that it failed on 69 such clock-tree
+  cells alone. West and south pins at A0's places, layers and shapes; east
+  pins in A0's order at 0.768 um on B0's edge; south pins clear of both
+  eastern tenths; no B0 cell beyond 23,690 buffers and inverters that is
+  not an A0 cell; no A0 logic cell missing; 2,957 cells resized; 702,721
+  cell pins on the same logical nets. The report is
+  ``build/pins/compare_pins.txt`` (not committed; the summary is here).
+
+B0 has not had a sign-off run. Its tree puts port registers up to 148 ps
+from the mean (cts-b0-2), so the port skew will miss.
