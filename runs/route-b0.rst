@@ -170,6 +170,9 @@ The project's own checks on the final database:
   not an A0 cell; no A0 logic cell missing; 2,957 cells resized; 702,721
   cell pins on the same logical nets. The report is
   ``build/pins/compare_pins.txt`` (not committed; the summary is here).
+  ``make pins-selftest`` at the same commit, on place-a0-16's database,
+  still fails a west pin moved by one track and two swapped east pins on
+  their own items alone.
 
 B0 has not had a sign-off run. Its tree puts port registers up to 148 ps
 from the mean (cts-b0-2), so the port skew will miss.
