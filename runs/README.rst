@@ -756,3 +756,13 @@ that figure.
      - 1
      - 42,752
      - ``route-b0.rst``
+   * - so-b0-frozen
+     - 85b9230
+     - ``signoff run signoff/tq_b0.toml --only frozen`` on drt-b0-2 against drt-a0-16: ports, logic and pin order pass (SIGNOFF PARTIAL)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``route-b0.rst``

@@ -174,5 +174,12 @@ The project's own checks on the final database:
   still fails a west pin moved by one track and two swapped east pins on
   their own items alone.
 
-B0 has not had a sign-off run. Its tree puts port registers up to 148 ps
-from the mean (cts-b0-2), so the port skew will miss.
+``signoff run signoff/tq_b0.toml --only frozen`` on the final databases
+of drt-a0-16 (start) and drt-b0-2 passed its three items, ports, logic
+and pin order, in 427 seconds (SIGNOFF PARTIAL, since the other checks
+were left out)::
+
+    PASS  frozen       3 of 3 items passed, 427 s
+
+B0 has not had a full sign-off run. Its tree puts port registers up to
+148 ps from the mean (cts-b0-2), so the port skew will miss.
