@@ -183,3 +183,10 @@ were left out)::
 
 B0 has not had a full sign-off run. Its tree puts port registers up to
 148 ps from the mean (cts-b0-2), so the port skew will miss.
+
+``make views-variant VARIANT=b0`` (commit 85b9230) wrote every view of
+B0 from the final database of drt-b0-2 in 8 minutes: ``tq_top.gds``,
+``tq_top.lef``, ``tq_top.v``, ``tq_top_ss.lib`` and ``tq_top_ff.lib``
+(each written in a session with that corner alone), ``tq_top_ss.spef``,
+``tq_top_ff.spef``, ``tq_top_func.sdc`` and ``tq_top_shift.sdc``. Their
+contents were not checked beyond their presence.
