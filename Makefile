@@ -77,14 +77,27 @@ $(CTS_REPAIRED): $(RESULTS)/4_1_cts.odb flow/cts_repair.tcl flow/hold_fix.tcl
 
 cts-repair: $(CTS_REPAIRED)
 
-# Repair with global-route parasitics (flow/grt_repair.tcl), between the clock tree and global routing.
-# Its database replaces 4_cts.odb, from which the flow's global routing starts.
+# Repair with global-route parasitics (flow/grt_repair.tcl), between the clock tree and global routing,
+# in two passes: the second routes and times the first one's repairs. Its database replaces 4_cts.odb,
+# from which the flow's global routing starts. A pass whose log shows a pin or net of its SPEF that timing
+# could not find (STA-1648, STA-1650) fails, since its repair then timed those nets without their wires.
+GRT_REPAIRED_1 = $(RESULTS)/4_2_grt_repair_1.odb
 GRT_REPAIRED = $(RESULTS)/4_2_grt_repair.odb
+GRT_REPAIR_DEPS = flow/grt_repair.tcl flow/spef_names.tcl flow/hold_fix.tcl flow/grt_layers.tcl
 
-$(GRT_REPAIRED): $(CTS_REPAIRED) flow/grt_repair.tcl flow/hold_fix.tcl flow/grt_layers.tcl
+$(GRT_REPAIRED_1): $(CTS_REPAIRED) $(GRT_REPAIR_DEPS)
 	rm -f $@
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_repair.tcl RUN_LOG_NAME_STEM=4_2_grt_repair
+	GRT_REPAIR_INPUT=4_1_cts_repaired.odb GRT_REPAIR_OUTPUT=4_2_grt_repair_1.odb GRT_REPAIR_SPEF=4_2_grt_1 \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_repair.tcl RUN_LOG_NAME_STEM=4_2_grt_repair_1
 	@test -f $@ || { echo "grt-repair: $@ was not written"; exit 1; }
+	scripts/spef_log_check.sh $(LOGS)/4_2_grt_repair_1.log || { rm -f $@; exit 1; }
+
+$(GRT_REPAIRED): $(GRT_REPAIRED_1) $(GRT_REPAIR_DEPS)
+	rm -f $@
+	GRT_REPAIR_INPUT=4_2_grt_repair_1.odb GRT_REPAIR_OUTPUT=4_2_grt_repair.odb GRT_REPAIR_SPEF=4_2_grt_2 \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_repair.tcl RUN_LOG_NAME_STEM=4_2_grt_repair
+	@test -f $@ || { echo "grt-repair: $@ was not written"; exit 1; }
+	scripts/spef_log_check.sh $(LOGS)/4_2_grt_repair.log || { rm -f $@; exit 1; }
 
 grt-repair: $(GRT_REPAIRED)
 	cmp -s $(GRT_REPAIRED) $(RESULTS)/4_cts.odb || cp $(GRT_REPAIRED) $(RESULTS)/4_cts.odb
@@ -120,6 +133,7 @@ eco-stage:
 	@test -f $(RESULTS)/5_2_eco.odb || { echo "eco: $(RESULTS)/5_2_eco.odb was not written"; exit 1; }
 	ECO_INPUT=5_2_eco.odb ECO_SPEF=5_2_eco.spef \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_check
+	scripts/spef_log_check.sh $(LOGS)/5_2_eco_extract.log $(LOGS)/5_2_eco.log $(LOGS)/5_2_eco_check.log
 	python3 scripts/eco_gate.py $(LOGS)/5_2_eco_extract.log $(LOGS)/5_2_eco_check.log $(LOGS)/5_2_eco_route.log
 	cp $(RESULTS)/5_2_eco.odb $(ROUTED)
 
@@ -355,6 +369,7 @@ views-variant:
 	done
 	VIEWS_CORNER=ss VIEWS_LAYOUT=1 $(VIEWS_RUN) RUN_LOG_NAME_STEM=views_ss
 	VIEWS_CORNER=ff VIEWS_LAYOUT=0 $(VIEWS_RUN) RUN_LOG_NAME_STEM=views_ff
+	scripts/spef_log_check.sh $(LOGS)/views_ss.log $(LOGS)/views_ff.log
 	@missing=""; \
 	for file in tq_top.gds tq_top.lef tq_top.v tq_top_ss.lib tq_top_ff.lib tq_top_ss.spef tq_top_ff.spef \
 	  $(foreach mode,$(VIEWS_MODES),tq_top_$(mode).sdc); do \

@@ -9,6 +9,8 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT) 5_1_grt.sdc
+source $::env(PROJECT_DIR)/flow/spef_names.tcl
+set escaped_names [tq_escape_flat_names]
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -152,4 +154,5 @@ if {[llength $unguided]} {
   error "eco: nets without wires or guides, for example [lrange $unguided 0 4]"
 }
 
+tq_restore_flat_names $escaped_names
 orfs_write_db $::env(RESULTS_DIR)/5_2_eco_placed.odb

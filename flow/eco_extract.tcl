@@ -2,6 +2,8 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT) 5_1_grt.sdc
+source $::env(PROJECT_DIR)/flow/spef_names.tcl
+tq_escape_flat_names
 set_propagated_clock [all_clocks]
 
 # Extract the routed wires

@@ -9,10 +9,22 @@
 # only the nets that the repair changes fall back to placement estimates. The stage writes
 # 4_2_grt_repair.odb, which the Makefile copies to 4_cts.odb, and the flow's global routing starts from it.
 #
-# Input: 4_1_cts.odb and 4_cts.sdc of the variant. Output: 4_2_grt_repair.odb and 4_2_grt.spef.
+# One pass repaired to +0.1 ps (A0) and +0.6 ps (B0) on those parasitics, and the flow's global route of
+# the result then read -115.7 and -110.3 ps (grt-repair-a0-16, grt-repair-b0-2): the nets that the repair
+# changed were timed on placement estimates. So the Makefile runs the stage twice, and the second pass
+# routes, times and repairs the first one's result.
+#
+# Input: GRT_REPAIR_INPUT (4_1_cts_repaired.odb) and 4_cts.sdc of the variant. Output: GRT_REPAIR_OUTPUT
+# (4_2_grt_repair.odb) and the SPEF files GRT_REPAIR_SPEF_<corner>.spef (4_2_grt).
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 4_1_cts_repaired.odb 4_cts.sdc
+source $::env(PROJECT_DIR)/flow/spef_names.tcl
+set grt_input [expr {[info exists ::env(GRT_REPAIR_INPUT)] ? $::env(GRT_REPAIR_INPUT) : "4_1_cts_repaired.odb"}]
+set grt_output [expr {[info exists ::env(GRT_REPAIR_OUTPUT)] ? $::env(GRT_REPAIR_OUTPUT) : "4_2_grt_repair.odb"}]
+set grt_spef [expr {[info exists ::env(GRT_REPAIR_SPEF)] ? $::env(GRT_REPAIR_SPEF) : "4_2_grt"}]
+puts "grt_repair: $grt_input to $grt_output"
+load_design $grt_input 4_cts.sdc
+set escaped_names [tq_escape_flat_names]
 
 proc grt_repair_report {label} {
   set setup [sta::worst_slack_cmd max]
@@ -28,8 +40,10 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 pin_access
 global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 set_propagated_clock [all_clocks]
-set spef $::env(RESULTS_DIR)/4_2_grt.spef
-file delete -force $spef
+set spef $::env(RESULTS_DIR)/$grt_spef.spef
+foreach old [glob -nocomplain $::env(RESULTS_DIR)/${grt_spef}_*.spef $spef] {
+  file delete -force $old
+}
 estimate_parasitics -global_routing -spef_file $spef
 grt_repair_report "global route before repair"
 
@@ -38,7 +52,7 @@ report_checks -path_delay max -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -fields {slew cap fanout} -digits 1
 
 # The parasitics of every net as routed, and placement estimates for the nets that repair changes
-set spef_files [lsort [glob -nocomplain $::env(RESULTS_DIR)/4_2_grt*.spef]]
+set spef_files [lsort [glob -nocomplain $::env(RESULTS_DIR)/${grt_spef}_*.spef $spef]]
 if {![llength $spef_files]} {
   error "grt_repair: estimate_parasitics wrote no SPEF file"
 }
@@ -77,4 +91,5 @@ report_checks -path_delay max -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -fields {slew cap fanout} -digits 1
 
 check_placement -verbose
-orfs_write_db $::env(RESULTS_DIR)/4_2_grt_repair.odb
+tq_restore_flat_names $escaped_names
+orfs_write_db $::env(RESULTS_DIR)/$grt_output

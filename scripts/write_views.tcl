@@ -15,6 +15,8 @@ foreach file $::env([string toupper $corner]_LIB_FILES) {
 read_db {*}[hier_options] $::env(RESULTS_DIR)/6_final.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 puts "views: $corner: loaded [llength [[ord::get_db_block] getInsts]] instances"
+source $::env(PROJECT_DIR)/flow/spef_names.tcl
+set escaped_names [tq_escape_flat_names]
 
 # Extract the routed wires
 define_process_corner -ext_model_index 0 X
@@ -62,6 +64,8 @@ close $stream
 puts "views: $corner: wrote ${design}_$corner.lib"
 
 # Write the abstract and the netlist once, in the first corner's session
+# The netlist carries the database's own names (a flat B0 writes each as one escaped identifier)
+tq_restore_flat_names $escaped_names
 if {$::env(VIEWS_LAYOUT)} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
   puts "views: wrote $design.lef"
