@@ -141,9 +141,10 @@ the flow as built, after the first routed database. Five faults were shown.
        clock tree, and shifts the transpose row, so about 12% of the cells are placed again anyway.
      - medium
      - B0 is a full placement and route of the frozen netlist in its own outline.
-     - B0 sign-off run and the hold figures of its clock-tree stage (not run yet). B0 was placed in full from
-       A0's netlist (place-b0-1, floorplan and scan check 20 of 20); its first tree was discarded (cts-b0-1,
-       ``runs/route-b0.rst``)
+     - B0 sign-off run and the hold figures of its clock-tree stage. B0 was placed in full from A0's netlist
+       (place-b0-1, floorplan and scan check 20 of 20); its first tree was discarded (cts-b0-1). Its third tree
+       (cts-b0-3) took 135 hold buffers in its repair and read hold +8.5 ps on the flow's global route after the
+       two repair passes (``runs/route-b0.rst``); the B0 sign-off run is recorded there
    * - R15
      - A clean rebuild of A0 and B0 with both sign-off runs takes longer than one working session, and a route cut by
        the end of a session is lost.
@@ -169,7 +170,9 @@ the flow as built, after the first routed database. Five faults were shown.
      - low
      - B0's repair runs with gate cloning and pin swapping off, and the pin comparison of A0 and B0 lists every cloned
        cell and re-wired pin.
-     - B0 frozen check and the pin comparison report (not run yet)
+     - B0 frozen check (``signoff run signoff/tq_b0.toml --only frozen``: ports, logic and pin order pass on
+       drt-b0-2 against drt-a0-16) and the pin comparison (``make pins``: 15 of 15, no B0 cell beyond buffers,
+       inverters and resized A0 cells, 702,721 cell pins on the same logical nets), ``runs/route-b0.rst``
 
 Gaps settled in the specification
 ---------------------------------

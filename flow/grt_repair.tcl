@@ -75,9 +75,21 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 }
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+# A fanout limit for this repair alone (TQ_MAX_FANOUT, empty for none)
+# The worst path of drt-a0-16 crossed a net of 49 loads in a box of 30 x 23 um whose farthest pin saw
+# 112.6 ps of wire delay and a slew of 337 ps once routed, where placement estimates gave that path
+# +21.1 ps; B0's first pass had a net of 92 loads with 170 ps to one pin. Estimates time such nets
+# badly, so repair_design splits them into buffer trees.
+if {[env_var_exists_and_non_empty TQ_MAX_FANOUT]} {
+  set_max_fanout $::env(TQ_MAX_FANOUT) [current_design]
+  puts "grt_repair: fanout limit $::env(TQ_MAX_FANOUT), [sta::max_fanout_violation_count] pins over it"
+}
 repair_design_helper
 detailed_placement {*}$::env(TQ_DETAIL_PLACEMENT_ARGS)
 grt_repair_report "after repair_design"
+if {[env_var_exists_and_non_empty TQ_MAX_FANOUT]} {
+  puts "grt_repair: [sta::max_fanout_violation_count] pins over the fanout limit after repair_design"
+}
 repair_timing_helper
 detailed_placement {*}$::env(TQ_DETAIL_PLACEMENT_ARGS)
 grt_repair_report "after repair_timing"

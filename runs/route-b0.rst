@@ -190,3 +190,88 @@ B0 from the final database of drt-b0-2 in 8 minutes: ``tq_top.gds``,
 (each written in a session with that corner alone), ``tq_top_ss.spef``,
 ``tq_top_ff.spef``, ``tq_top_func.sdc`` and ``tq_top_shift.sdc``. Their
 contents were not checked beyond their presence.
+
+SPEF names of B0's flat database
+--------------------------------
+
+B0's database holds A0's netlist without its module hierarchy, and
+``flow/b0_names.tcl`` gives each instance and net A0's name
+(``u_row/_07462_``). Timing takes a slash in a name for a hierarchy
+divider, so ``read_spef`` found none of these instances: in the log of
+grt-repair-b0-2 the first 1,000 warnings STA-1648 (instance not found)
+and STA-1650 (net not found) came from the first 50,889 of the file's
+9,082,722 lines, and every one of them named an instance with a slash.
+That stage's repair read setup at +7.3 ps on a route that had read
+-125.1 ps, and repaired almost nothing. The same warnings stand in the
+logs of B0's flow report and of the B0 views written from drt-b0-2, so
+those views' timing models were built on incomplete parasitics.
+
+Two probes on the database of cts-b0-2 with its global-route SPEF did not
+cure it: a header with another divider (``*DIVIDER |``), and slashes
+escaped in the file alone. Escaping the names in the database for the
+session did: with ``tq_escape_flat_names`` (``flow/spef_names.tcl``,
+277,105 instance and 256,235 net names, 3 seconds) the escaped file read
+without a miss on those names. The repair stage, the ECO and the views
+now escape the names for their session and restore them before they
+write a database or netlist, and ``scripts/spef_log_check.sh`` fails
+each of these steps if its log holds STA-1648 or STA-1650. It was seen
+failing on the repair and views logs of drt-b0-2, and passing on A0's
+views log (commit 75d6dff).
+
+The finish stage is the platform's own script, whose final report reads
+the SPEF of a database written beforehand; for B0 it still reads
+incomplete parasitics, and its timing figures for B0 are not used.
+
+Clock tree with the port-clock step (cts-b0-3)
+----------------------------------------------
+
+From place-b0-1, files of commit 41caad1, 14 threads with nothing else
+running: tree 7 minutes (01:41 to 01:48). The port-clock step moved two
+gates in its first round and nothing in its second::
+
+    port_clock: round 1: 387 port registers, mean arrival 523.9 ps, 259 beyond 30 ps, worst +148.2 ps at u_ingress/pin_valid_raw$_SDFF_PP0_
+    port_clock: gate u_ccp/u_gate_rec.u_icg (68 port registers of 68, +25.9 to +37.8 ps): clock 445.9 ps from delaynet_16_clk, now delaynet_18_clk, 415.3 ps, nearest sink 9.7 um
+    port_clock: gate u_egress.u_gate.u_icg (226 port registers of 343, +63.1 to +65.4 ps): clock 466.1 ps from clkrep_net_555224, now clknet_3_4_0_clk_regs, 385.4 ps, nearest sink 28.1 um
+    port_clock: after: 387 port registers, mean arrival 523.3 ps, 2 beyond 30 ps, worst -42.5 ps at u_ingress/res_ready$_SDFF_PP0_
+
+The repair after the tree (10 minutes) inserted 135 hold buffers (1,058 on
+cts-b0-2) and ended at setup -30.2 ps and hold -30.5 ps, the hold miss
+on ``u_ingress/token_head[3]``, which needed 40.5 ps of hold with 51.2 ps
+of setup.
+
+Clock arrivals at the registers on that database with placement
+parasitics (a probe, not a flow step): 35,115 registers from 427.1 to
+709.8 ps, mean 504.4 ps, 80% of them between 452.3 and 545.2 ps. The
+units' means differ by 77 ps, from ``u_ccp`` at 461.1 ps to ``u_col`` at
+537.6 ps. The clock port drives two branches of the tree at once (a chain
+of delay buffers and ``clkbuf_0_clk``), so a path between them has no
+common clock path to credit.
+
+Repair on global-route parasitics in two passes (grt-repair-b0-3)
+-----------------------------------------------------------------
+
+With the names escaped, the first pass read what the route gave, and the
+second pass routed the first one's result again (commit 75d6dff)::
+
+    grt_repair: global route before repair: setup -117.2 ps, hold -32.1 ps, 102 slew and 0 capacitance violations
+    grt_repair: SPEF read: setup -105.8 ps, hold -34.4 ps, 59 slew and 0 capacitance violations
+    grt_repair: after repair_timing: setup 0.0 ps, hold 10.0 ps, 2 slew and 0 capacitance violations
+    (second pass)
+    grt_repair: global route before repair: setup -63.5 ps, hold -8.5 ps, 67 slew and 0 capacitance violations
+    grt_repair: SPEF read: setup -52.8 ps, hold -9.6 ps, 47 slew and 0 capacitance violations
+    grt_repair: after repair_timing: setup 0.0 ps, hold 10.0 ps, 2 slew and 0 capacitance violations
+
+The passes took 13 and 11 minutes and inserted 170 and 165 hold buffers.
+Each pass's repair read 0.0 ps on its own parasitics, where the nets it
+changed are timed on placement estimates, and the next global route read
+about 60 ps less. The flow's global route then converged to 0 overflow
+after 5 extra iterations, with 2,558,711 um of wire and M2 at 63.9% of
+its resources (6 minutes), and read::
+
+    grt_report: setup -58.2 ps, hold 8.5 ps, 22 slew and 0 capacitance violations
+
+against -110.3 and +3.6 ps on grt-repair-b0-2. The worst endpoints are the
+``u_tiles/tr_coef`` registers (-58.2 to -38.6 ps), whose capture clock
+comes about 150 ps before their launch register ``u_tiles/out_pair``'s
+(434.0 against 586.8 ps at SS in the first pass), through a net of 92
+loads. Detailed routing started from it at 02:31 (drt-b0-3).
