@@ -70,7 +70,7 @@ cts: place
 # Repair after the tree on placement parasitics, in a session of its own (flow/cts_repair.tcl)
 CTS_REPAIRED = $(RESULTS)/4_1_cts_repaired.odb
 
-$(CTS_REPAIRED): $(RESULTS)/4_1_cts.odb flow/cts_repair.tcl flow/hold_fix.tcl
+$(CTS_REPAIRED): $(RESULTS)/4_1_cts.odb flow/cts_repair.tcl flow/hold_fix.tcl flow/setup_skew.tcl flow/port_clock.tcl
 	rm -f $@
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cts_repair.tcl RUN_LOG_NAME_STEM=4_1_cts_repair
 	@test -f $@ || { echo "cts-repair: $@ was not written"; exit 1; }

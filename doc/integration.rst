@@ -19,14 +19,14 @@ Outlines
      - A0
      - B0
    * - Die
-     - 411.84 x 257.4 um (1.6:1)
-     - at most 381.5 x 257.4 um
+     - 411.84 x 257.4 um (1.6:1), 106,007 um²
+     - 373.464 x 257.4 um, 96,130 um²
    * - Core margin
      - 1.08 um
      - 1.08 um
    * - Utilization
-     - 50%
-     - about 55%
+     - 50% (48.8% on the final database of drt-a0-16)
+     - 55% (55.4% on the final database of drt-b0-2)
    * - Flow variant
      - ``a0``
      - ``b0``
@@ -40,7 +40,37 @@ B0 is placed and routed again from the netlist of A0's final database. That
 netlist is frozen apart from sizing and buffering, so the ports, the logic
 and the pin order of B0 are those of A0. Its north, south and west pins are
 placed where A0 has them, and its east pins move with the new east
-edge in the same order and at the same pitch.
+edge in the same order and at the same pitch. ``make b0-outline`` sizes B0
+for 55% on A0's final cell area: the width of 373.464 um takes a strip of
+38.4 um (9.3% of A0's width) off A0's east edge, more than the 5% first
+expected, because the macros and the keep-out do not shrink.
+
+Differences between A0 and B0
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - A0
+     - B0
+   * - East edge and east pins
+     - x = 411.84 um
+     - x = 373.464 um, the same pins in the same order, pitch and rows (y)
+   * - North, south and west pins, keep-out, supplies
+     - as listed below
+     - the same positions, layers and shapes
+   * - Macros
+     - CCP stack at the northwest, transpose banks in the middle, tile column at the southeast
+     - the same arrangement, with the tile column and the transpose banks moved west with the east edge
+   * - Netlist
+     - synthesized and scan-stitched
+     - A0's final netlist with its own clock tree, repair and hold buffers; registers and scan chains keep A0's
+       names and order (checked by the sign-off command's frozen check and ``make pins``)
+   * - Names in the views
+     - hierarchical (``u_row/_07462_`` in module ``u_row``)
+     - flat: the netlist writes each of A0's paths as one escaped identifier (``\u_row/_07462_``), and the SPEF
+       escapes the slash (``u_row\/_07462_``)
 
 Pins
 ----
@@ -64,7 +94,7 @@ from the settings of the current floorplan (``flow/pins.tcl``).
      - 87
      - 2.112 um
      - y = 69.372 to 251.004 um
-   * - East
+   * - East (A0; B0 at its own east edge)
      - M4
      - ``rec_valid``, ``rec_ready``, ``rec_data[0:67]``, ``lvl_valid``, ``lvl_ready``, ``lvl_kind[0:1]``,
        ``lvl_data[0:95]``, ``lvl_trailer[0:15]``, north to south
@@ -206,12 +236,12 @@ The path from its pin to the two flops of the reset synchronizer is bounded
 to 800 ps at every corner, and the pin has no hold check.
 
 The clock reaches the registers through the block's own tree, and the
-Liberty models include its insertion delay in every arc. The only latency
-measured on routed wires so far is that of the first routed A0 (run
-drt-a0-10, outline 409.6 x 256 um). On its worst setup path at SS the launch
-clock arrived at 556 ps (register tree) and the capture clock at 428 ps
-(a gated branch of ``u_tiles``). The latency of the current A0 and of B0
-will come with their final databases, in their views.
+Liberty models include its insertion delay in every arc. In the models of
+A0 written from the final database of drt-a0-16 (``make views``), the clock
+pin's insertion delay to the registers spans 452 to 615 ps at SS and 283 to
+392 ps at FF (rising edge, derates included), and the port budgets count
+from the mean arrival, which the sign-off run so-a0-16 put at 538 ps at SS.
+B0 builds its own tree, so its latency comes with its own views.
 
 Views
 -----
@@ -256,10 +286,11 @@ Each view is written from the outline's own final database and GDS.
      - State
    * - A0
      - ``build/flow/results/asap7/tq/a0/6_final.odb`` and ``6_final.gds``
-     - the current rebuild has not reached its final database yet
+     - drt-a0-16 (layout of commit bb881d5); views written at commit 75d6dff's script in 11 minutes
    * - B0
      - ``build/flow/results/asap7/tq/b0/6_final.odb`` and ``6_final.gds``
-     - not built yet
+     - the views written from drt-b0-2 read incomplete parasitics (``runs/route-b0.rst``) and are void; B0's
+       views are written again from its next final database
 
 ``make views`` fails for an outline that has no final database and names
 it.
@@ -275,6 +306,11 @@ the driving cells. The SS model carries the conditions of the slow libraries
 
 The models describe mode ``func`` alone. To time scan shift at the top, use
 the netlist, the SPEF and ``tq_top_shift.sdc``.
+
+For B0, whose database is flat, the session escapes the slashes of A0's
+paths in the names while it extracts and times the wires, and gives them
+back before it writes the netlist; ``scripts/spef_log_check.sh`` fails the
+target if timing found any name of the SPEF missing.
 
 ASAP7 has one set of extraction rules, so the two SPEF files have the same
 content. One is written for each corner so that you can read them by corner

@@ -21,6 +21,16 @@ estimate_parasitics -placement
 repair_design_helper
 detailed_placement {*}$::env(TQ_DETAIL_PLACEMENT_ARGS)
 estimate_parasitics -placement
+
+# Useful skew on the worst setup paths (flow/setup_skew.tcl), where TQ_SETUP_SKEW_TARGET (ps) is set:
+# capture registers of paths below that slack are clocked later within their own subtree, before
+# repair_timing repairs the rest
+if {[env_var_exists_and_non_empty TQ_SETUP_SKEW_TARGET]} {
+  source $::env(PROJECT_DIR)/flow/port_clock.tcl
+  source $::env(PROJECT_DIR)/flow/setup_skew.tcl
+  proc tq_cts_retime {} { estimate_parasitics -placement }
+  tq_setup_skew [ord::get_db_block] 500 $::env(TQ_SETUP_SKEW_TARGET) 10 10 80 40 3 tq_cts_retime
+}
 repair_timing_helper
 detailed_placement {*}$::env(TQ_DETAIL_PLACEMENT_ARGS)
 
