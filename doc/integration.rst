@@ -241,7 +241,11 @@ A0 written from the final database of drt-a0-16 (``make views``), the clock
 pin's insertion delay to the registers spans 452 to 615 ps at SS and 283 to
 392 ps at FF (rising edge, derates included), and the port budgets count
 from the mean arrival, which the sign-off run so-a0-16 put at 538 ps at SS.
-B0 builds its own tree, so its latency comes with its own views.
+B0 builds its own tree: in its models written from the final database of
+drt-b0-3 the insertion delay spans 356 to 645 ps at SS and 231 to 422 ps at
+FF (rising edge), wider than A0's. Which sink sets B0's earliest figure was
+not traced; the tree nets that B0's tile RAM clock pins take arrive at
+about 349 ps at SS on placement parasitics (cts-b0-3).
 
 Views
 -----
@@ -289,8 +293,9 @@ Each view is written from the outline's own final database and GDS.
      - drt-a0-16 (layout of commit bb881d5); views written at commit 75d6dff's script in 11 minutes
    * - B0
      - ``build/flow/results/asap7/tq/b0/6_final.odb`` and ``6_final.gds``
-     - the views written from drt-b0-2 read incomplete parasitics (``runs/route-b0.rst``) and are void; B0's
-       views are written again from its next final database
+     - drt-b0-3 (layout of commit 75d6dff); views written in 12 minutes with the names escaped for timing, and
+       ``scripts/spef_log_check.sh`` passed on both sessions' logs. The views written earlier from drt-b0-2
+       read incomplete parasitics (``runs/route-b0.rst``) and were replaced
 
 ``make views`` fails for an outline that has no final database and names
 it.

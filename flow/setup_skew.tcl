@@ -12,8 +12,8 @@
 # below the setup slack of the paths that the register launches and below the hold slack at its data
 # and scan inputs, each less a margin, and below a cap. The step runs before repair_timing, which then
 # repairs what is left. Each round is timed again by the command retime; a move that left the worse of
-# its register's capture and launch slacks lower than it found it is taken back, and a round that leaves
-# the worst setup slack lower is undone. At most four registers join one net in a round.
+# its register's capture and launch slacks lower than it found it is taken back, and a round is undone
+# unless it cuts the shortfall against the target (below). At most four registers join one net in a round.
 #
 # Needs flow/port_clock.tcl (the tq_pc_* procedures). Timing must be propagated, with parasitics, on entry.
 
@@ -71,17 +71,28 @@ proc tq_ss_round {block label count target margin hold_margin max_shift reach jo
   set paths [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 \
     -slack_max $target]
   puts "setup_skew: $label: [llength $paths] endpoints below $target ps"
-  set skipped [dict create]
+  # Read every path before any other timing query: a later query (a hold slack) frees the path objects,
+  # and reading one afterwards stopped the session (SIGABRT in Properties::getProperty)
+  set ends {}
   foreach path $paths {
-    set pin [get_property $path endpoint]
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    lappend ends [list [get_property $path endpoint] [get_property $path slack]]
+  }
+  set skipped [dict create]
+  foreach end $ends {
+    lassign $end pin slack
+    # An output port has no cell, and sta_to_db_inst of nothing may crash the session
+    set cell [get_cells -quiet -of_objects $pin]
+    if {[llength $cell] != 1} {
+      dict incr skipped "not a register"
+      continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
     if {$inst eq "NULL" || ![tq_pc_is_register $inst]} {
       dict incr skipped "not a register"
       continue
     }
     if {[dict exists $seen [$inst getName]]} continue
     dict set seen [$inst getName] 1
-    set slack [get_property $path slack]
     set clk [$inst findITerm CLK]
     lassign [tq_pc_clock_source $clk] kind gate
     if {$kind eq "other"} {
@@ -137,12 +148,31 @@ proc tq_ss_round {block label count target margin hold_margin max_shift reach jo
   return $applied
 }
 
+# Shortfall against the target: the sum of (target - slack) over the worst endpoints below the target, in ps
+proc tq_ss_shortfall {count target} {
+  set sum 0.0
+  set slacks {}
+  foreach path [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 \
+    -slack_max $target] {
+    lappend slacks [get_property $path slack]
+  }
+  foreach slack $slacks {
+    set sum [expr {$sum + $target - $slack}]
+  }
+  return [list $sum [llength $slacks]]
+}
+
 # Rounds until no move is left or rounds run out. Returns the names of the nets that changed.
+# Moves change the load of the nets that they leave and join, and so the clocks of other registers on
+# them: in the first probe on cts-a0-17 a round of 165 moves, each good for its own register, took the
+# worst setup slack from -0.1 to -5.9 ps. A round is kept where it cuts the shortfall against the target
+# over the worst endpoints and costs the worst slack at most 5 ps, which the repair after it takes.
 proc tq_setup_skew {block count target margin hold_margin max_shift reach rounds retime} {
   set changed [dict create]
   set joined [dict create]
   for {set round 1} {$round <= $rounds} {incr round} {
     set before [expr {[sta::worst_slack_cmd max] * 1e12}]
+    lassign [tq_ss_shortfall [expr {4 * $count}] $target] short_before n_before
     set applied [tq_ss_round $block "round $round" $count $target $margin $hold_margin $max_shift $reach joined]
     if {![llength $applied]} {
       break
@@ -168,14 +198,17 @@ proc tq_setup_skew {block count target margin hold_margin max_shift reach rounds
       {*}$retime
     }
     set after [expr {[sta::worst_slack_cmd max] * 1e12}]
-    if {$after < $before} {
+    lassign [tq_ss_shortfall [expr {4 * $count}] $target] short_after n_after
+    puts [format "setup_skew: round %d: shortfall against %.0f ps %.0f ps over %d endpoints, before %.0f ps over %d" \
+      $round $target $short_after $n_after $short_before $n_before]
+    if {$short_after >= $short_before || $after < $before - 5.0} {
       foreach move [lreverse $kept] {
         lassign $move iterm old net
         $iterm disconnect
         $iterm connect $old
       }
       {*}$retime
-      puts [format "setup_skew: round %d undone, it took the worst setup slack from %.1f to %.1f ps" $round $before $after]
+      puts [format "setup_skew: round %d undone, worst setup slack %.1f ps against %.1f before" $round $after $before]
       break
     }
     foreach move $kept {

@@ -275,3 +275,39 @@ against -110.3 and +3.6 ps on grt-repair-b0-2. The worst endpoints are the
 comes about 150 ps before their launch register ``u_tiles/out_pair``'s
 (434.0 against 586.8 ps at SS in the first pass), through a net of 92
 loads. Detailed routing started from it at 02:31 (drt-b0-3).
+
+Detailed route and final database (drt-b0-3)
+---------------------------------------------
+
+The whole schedule in one session on 14 threads from the flow's global
+route of grt-repair-b0-3 (files of commit 75d6dff), 1 hour 51 minutes
+with a peak of 48.9 GB, nothing else running for most of it. It ended with
+no violation (``make route-table VARIANT=b0``)::
+
+    Iteration  Kind             Violations    Elapsed        CPU  Memory (MB)    Peak (MB)
+    0          optimization          66541   00:27:05   04:53:49     44021.84     47773.72
+    1          optimization           7287   00:54:02   07:52:27     35427.69     47773.72
+    2          optimization           4417   00:17:39   03:16:42     36002.31     47773.72
+    3          optimization             88   00:06:10   01:08:44     35820.50     47773.72
+    4          guides tiles              8   00:00:29   00:02:10     35796.54     47773.72
+    5          guides tiles              7   00:00:16   00:00:33     35799.97     47773.72
+    6          guides tiles              7   00:00:18   00:00:32     35807.21     47773.72
+    7          stubborn tiles            6   00:01:51   00:15:05     35890.95     47773.72
+    8          guides tiles              0   00:00:02   00:00:02     35890.95     47773.72
+
+The keep-out-edge spacing that drt-b0-2 kept did not come back. The finish
+stage (``make finish-stage VARIANT=b0``) took 18 minutes, most of it the
+GDS merge (15 minutes). Its final report read the SPEF with the same
+missing names as before (the platform's script, see above), so its figures
+are not used.
+
+The project's own checks on the final database:
+
+- ``make check CHECK_STAGE=final``: 20 of 20, utilization 55.3% (42,651
+  um² of cells in 77,163 um² free), SLVT share 20.3% of 305,836 cells, 16
+  chains of 2,194 or 2,195 flops.
+- ``make scan-sim``: all 16 chains shift a pattern through and out.
+- ``make pins`` against drt-a0-16's final database: 15 of 15 items; no
+  B0 cell beyond 22,303 buffers and inverters that is not an A0 cell, no
+  A0 logic cell missing, 3,060 cells on another drive strength or Vt,
+  702,721 cell pins on the same logical nets.
