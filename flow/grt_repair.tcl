@@ -79,16 +79,37 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
 # The worst path of drt-a0-16 crossed a net of 49 loads in a box of 30 x 23 um whose farthest pin saw
 # 112.6 ps of wire delay and a slew of 337 ps once routed, where placement estimates gave that path
 # +21.1 ps; B0's first pass had a net of 92 loads with 170 ps to one pin. Estimates time such nets
-# badly, so repair_design splits them into buffer trees.
+# badly, so repair_design splits them into buffer trees. Not usable yet: on A0 (cts-a0-17), with
+# TQ_MAX_FANOUT = 32, the session stopped with SIGSEGV in CheckFanouts::check twice, once counting the
+# pins over the limit and once with only set_max_fanout and a count on the database run; the option
+# stays unset.
+# sta::max_fanout_violation_count stopped the session with SIGSEGV in CheckFanouts::check, so the nets
+# over the limit are counted on the database.
+proc grt_repair_fanout_count {limit} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > $limit} {
+      incr count
+    }
+  }
+  return $count
+}
 if {[env_var_exists_and_non_empty TQ_MAX_FANOUT]} {
   set_max_fanout $::env(TQ_MAX_FANOUT) [current_design]
-  puts "grt_repair: fanout limit $::env(TQ_MAX_FANOUT), [sta::max_fanout_violation_count] pins over it"
+  puts "grt_repair: fanout limit $::env(TQ_MAX_FANOUT), [grt_repair_fanout_count $::env(TQ_MAX_FANOUT)] signal nets over it"
 }
 repair_design_helper
 detailed_placement {*}$::env(TQ_DETAIL_PLACEMENT_ARGS)
 grt_repair_report "after repair_design"
 if {[env_var_exists_and_non_empty TQ_MAX_FANOUT]} {
-  puts "grt_repair: [sta::max_fanout_violation_count] pins over the fanout limit after repair_design"
+  puts "grt_repair: [grt_repair_fanout_count $::env(TQ_MAX_FANOUT)] signal nets over the fanout limit after repair_design"
 }
 repair_timing_helper
 detailed_placement {*}$::env(TQ_DETAIL_PLACEMENT_ARGS)
