@@ -79,10 +79,9 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
 # The worst path of drt-a0-16 crossed a net of 49 loads in a box of 30 x 23 um whose farthest pin saw
 # 112.6 ps of wire delay and a slew of 337 ps once routed, where placement estimates gave that path
 # +21.1 ps; B0's first pass had a net of 92 loads with 170 ps to one pin. Estimates time such nets
-# badly, so repair_design splits them into buffer trees. Not usable yet: on A0 (cts-a0-17), with
-# TQ_MAX_FANOUT = 32, the session stopped with SIGSEGV in CheckFanouts::check twice, once counting the
-# pins over the limit and once with only set_max_fanout and a count on the database run; the option
-# stays unset.
+# badly, so repair_design splits them into buffer trees. Not taken: on A0 (cts-a0-17) a limit of 32
+# made repair_design insert 2,621 buffers in 1,916 nets without regard to timing, and setup went from
+# -87.2 to -285.6 ps (runs/route-a0.rst). The option stays unset.
 # sta::max_fanout_violation_count stopped the session with SIGSEGV in CheckFanouts::check, so the nets
 # over the limit are counted on the database.
 proc grt_repair_fanout_count {limit} {
