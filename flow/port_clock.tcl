@@ -47,9 +47,11 @@ proc tq_pc_driver {net} {
 }
 
 # Registers on port paths: those that the inputs reach and those that reach the outputs, without the
-# clock, the reset and the test ports
+# clock, the reset, the scan enable and the test mode
 proc tq_pc_port_registers {block} {
-  set skip {clk rst_n scan_en test_mode scan_in* scan_out*}
+  # The scan ports count: sign-off's port skew took the first register of chain 15, which scan_in[15]
+  # reaches, at +74.1 ps on B0 (so-b0-3), the one port register of 414 over its limit
+  set skip {clk rst_n scan_en test_mode}
   set inputs {}
   set outputs {}
   foreach port [concat [all_inputs] [all_outputs]] {
