@@ -766,3 +766,73 @@ that figure.
      - \-
      - \-
      - ``route-b0.rst``
+   * - cts-b0-3
+     - 41caad1
+     - B0 tree again from place-b0-1 with the port-clock step: worst port register -42.5 ps from the mean (placement parasitics), 135 hold buffers
+     - -30.2 (placement)
+     - \-
+     - -30.5
+     - \-
+     - \-
+     - \-
+     - ``route-b0.rst``
+   * - grt-repair-b0-3
+     - 75d6dff
+     - B0 repair on global-route parasitics in two passes with the names escaped for timing; flow's global route 0 overflow, 2,558,711 um
+     - -58.2 (flow's global route)
+     - \-
+     - +8.5
+     - 0
+     - \-
+     - \-
+     - ``route-b0.rst``
+   * - drt-b0-3
+     - 75d6dff
+     - B0 detailed route, whole schedule in one session (1 hour 51 minutes, 48.9 GB): 0 violations; final database: check 20 of 20 (55.3%), scan shift 16 of 16, pin comparison 15 of 15, views written
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - 42,651
+     - ``route-b0.rst``
+   * - so-b0-3
+     - 75d6dff
+     - Full sign-off run of B0 on drt-b0-3: SIGNOFF FAIL; slack, electrical and port skew (one register) miss, every other check that finished passes
+     - -77.8 (SS)
+     - -3.9
+     - -34.3 (SS)
+     - \-
+     - \-
+     - \-
+     - ``route-b0.rst``
+   * - cts-a0-17
+     - 75d6dff
+     - A0 tree again from place-a0-16 with the port-clock step: worst port register +45.1 ps (placement parasitics), 24 hold buffers
+     - -0.1 (placement)
+     - \-
+     - +5.6
+     - \-
+     - \-
+     - \-
+     - ``route-a0.rst``
+   * - grt-repair-a0-17
+     - 5ed7589
+     - A0 repair on global-route parasitics in two passes (839 and 323 hold buffers); flow's global route 0 overflow, 2,492,302 um; not routed
+     - -103.8 (flow's global route)
+     - \-
+     - +8.9
+     - 0
+     - \-
+     - \-
+     - ``route-a0.rst``
+   * - grt-repair-a0-17f
+     - 5ed7589
+     - Probe: fanout limit 32 in the repair stage, 2,621 buffers in 1,916 nets, setup -87.2 to -285.6 ps after repair_design; stopped
+     - -285.6 (repair's own)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``route-a0.rst``

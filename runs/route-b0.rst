@@ -311,3 +311,36 @@ The project's own checks on the final database:
   B0 cell beyond 22,303 buffers and inverters that is not an A0 cell, no
   A0 logic cell missing, 3,060 cells on another drive strength or Vt,
   702,721 cell pins on the same logical nets.
+
+Full sign-off run so-b0-3 on drt-b0-3
+-------------------------------------
+
+``signoff run signoff/tq_b0.toml -j 12 --record`` on the final database of
+drt-b0-3 (layout of commit 75d6dff; the frozen check's start is
+drt-a0-16's final database), started at 04:42 beside the project's own
+checks, the views and A0's repair passes. Every check that had ended by
+the time of this record passed except three:
+
+- slack: setup -77.8 ps at SS (258 of 71,845 endpoints, -3.9 ns in all),
+  from ``u_tiles/out_pair`` through the 92-load buffer ``place29976`` into
+  ``u_tiles/tr_coef[36]``. The launch clock arrives at 563.4 ps and the
+  capture clock, through the clock gate of ``u_tiles``, at 419.1 ps, and
+  the two share no clock path, so there is no pessimism to credit. A0's
+  so-a0-16 read -93.6 ps. Hold misses by 34.3 ps at SS, 18.7 at TT and
+  13.0 at FF (3, 5 and 39 endpoints), the worst from ``scan_in[15]`` into
+  ``u_tiles/g_macro[0].macro_we``, the first register of chain 15.
+- electrical: 138 pins over the slew limit at SS, 100 at TT, 165 at FF,
+  the worst 0.525 ns against 0.32 at an input of ``u_row``'s adder tree.
+- clocks: port skew 74.1 ps at SS against 50 on one of 414 port
+  registers, the same ``macro_we`` register (+74.1 ps from the mean of
+  464.8 ps). The port-clock step had left out the scan ports' registers;
+  it counts them since commit bcecd75, which has not run yet. Clock slew
+  passes, as do the other eight items of the check (A0's so-a0-16 missed
+  its port skew on 70 registers and its clock slew on 4 pins).
+
+Passed: lock, design, bench, size, structure, coverage, mutants (the
+known survivor, the write clock of transpose bank 3 inverted), placement,
+equiv, frozen (ports, logic and pin order against A0), gatesim, power,
+crossings, drc (no judged marker), grid, macros, rtl, ir, lvs, parasitics,
+corners, exceptions, constrained and sdc. The sign-off's own extraction
+read B0's names without a miss (its timing logs hold no STA-1648).
