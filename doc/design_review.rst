@@ -145,8 +145,8 @@ the flow as built, after the first routed database. Five faults were shown.
        (place-b0-1, floorplan and scan check 20 of 20); its first tree was discarded (cts-b0-1). Its third tree
        (cts-b0-3) took 135 hold buffers in its repair and read hold +8.5 ps on the flow's global route after the
        two repair passes, and routed with no violation (drt-b0-3). Its full sign-off run so-b0-3 misses setup
-       (-77.8 ps), hold (-34.3 ps), slew and the port skew of one register, and passes the rest that ended,
-       frozen, drc and lvs among them (``runs/route-b0.rst``)
+       (-77.8 ps), hold (-34.3 ps), slew and the port skew of one register, and passes the other 26 checks,
+       frozen, routing, drc and lvs among them (``runs/route-b0.rst``)
    * - R15
      - A clean rebuild of A0 and B0 with both sign-off runs takes longer than one working session, and a route cut by
        the end of a session is lost.

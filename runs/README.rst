@@ -798,7 +798,7 @@ that figure.
      - ``route-b0.rst``
    * - so-b0-3
      - 75d6dff
-     - Full sign-off run of B0 on drt-b0-3: SIGNOFF FAIL; slack, electrical and port skew (one register) miss, every other check that finished passes
+     - Full sign-off run of B0 on drt-b0-3: SIGNOFF FAIL, 26 checks pass; slack, electrical and port skew (one register) miss
      - -77.8 (SS)
      - -3.9
      - -34.3 (SS)

@@ -318,8 +318,8 @@ Full sign-off run so-b0-3 on drt-b0-3
 ``signoff run signoff/tq_b0.toml -j 12 --record`` on the final database of
 drt-b0-3 (layout of commit 75d6dff; the frozen check's start is
 drt-a0-16's final database), started at 04:42 beside the project's own
-checks, the views and A0's repair passes. Every check that had ended by
-the time of this record passed except three:
+checks, the views and A0's repair passes. Every check passed except
+three:
 
 - slack: setup -77.8 ps at SS (258 of 71,845 endpoints, -3.9 ns in all),
   from ``u_tiles/out_pair`` through the 92-load buffer ``place29976`` into
@@ -338,7 +338,12 @@ the time of this record passed except three:
   passes, as do the other eight items of the check (A0's so-a0-16 missed
   its port skew on 70 registers and its clock slew on 4 pins).
 
-Passed: lock, design, bench, size, structure, coverage, mutants (the
+The run ended after 2 hours 38 minutes (routing, run in tiles, was the
+last check) with::
+
+    SIGNOFF FAIL tq-b0 (not signed off): 26 passed; failed: slack, clocks, electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+Passed: routing (no open, short or rule violation), goals, lock, design, bench, size, structure, coverage, mutants (the
 known survivor, the write clock of transpose bank 3 inverted), placement,
 equiv, frozen (ports, logic and pin order against A0), gatesim, power,
 crossings, drc (no judged marker), grid, macros, rtl, ir, lvs, parasitics,
