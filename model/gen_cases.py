@@ -368,8 +368,8 @@ def sizes():
                 transform_unit(stream, small, 0, segment=segment)
         segment += 1
 
-    # Measure chroma with CCP, luma sent eight units ahead
-    for size, count in ((4, 64), (8, 16)):
+    # Measure chroma with CCP, luma sent as far ahead as the specification allows
+    for size, count in ((4, 63), (8, 15)):
         drain = True
         for group in range(0, count, LUMA_AHEAD):
             start = len(stream.luma)
@@ -412,8 +412,8 @@ def sizes():
     return emit(stream)
 
 
-# Luma blocks sent ahead of their chroma, within the specification's limit of 16
-LUMA_AHEAD = 8
+# Luma blocks sent ahead of the oldest open Cr block, the specification's limit
+LUMA_AHEAD = 3
 
 
 def luma_ahead(stream, units, ccp_pattern, segment=0, drain=False):

@@ -218,10 +218,16 @@ def distortion(fine, level):
     return error * error
 
 
+# The limited prefix of extended precision processing escapes here: every larger value takes 32 bins
+ESCAPE_PREFIX = 130
+
+
 def remaining_bits(value, rice):
     prefix = value >> rice
     if prefix < 3:
         return prefix + 1 + rice
+    if prefix >= ESCAPE_PREFIX:
+        return 32
     return 2 * ((prefix - 2).bit_length() - 1) + 4 + rice
 
 
@@ -300,7 +306,9 @@ def choose_level(tables, component, context, context_set, state, rounded, fine, 
     return best
 
 
-def last_cost(tables, component, x, y, context, lam):
+def last_cost(tables, component, x, y, context, lam, scan):
+    if scan == SCAN_VERTICAL:
+        x, y = y, x
     group_x, suffix_x = last_group(x)
     group_y, suffix_y = last_group(y)
     prefix = int(tables.last[component, 0, group_x]) + int(tables.last[component, 1, group_y])
@@ -331,7 +339,7 @@ def trellis(tables, component, log2_size, scan, rounded, fine, lam):
                                        level_rounded, level_fine, lam)
             chosen[position] = level
             if level:
-                candidate = running + last_cost(tables, component, x, y, context, lam)
+                candidate = running + last_cost(tables, component, x, y, context, lam, scan)
                 if best_cost is None or candidate < best_cost:
                     best_cost = candidate
                     last_position = position

@@ -5,6 +5,7 @@ module tq_ccp #(
 ) (
   input  wire               clk,
   input  wire               reset,
+  input  wire               port_reset,
   input  wire               scan_en,
 
   input  wire               in_valid,
@@ -31,6 +32,7 @@ module tq_ccp #(
   localparam SAD_WORDS = 4;
   localparam RECORD_DEPTH = 8;
   localparam SIZE_DEPTH = 16;
+  localparam LUMA_AHEAD = 3;
   localparam OUT_DEPTH = 4;
 
   function [7:0] block_words;
@@ -184,15 +186,20 @@ module tq_ccp #(
       rec_count <= 3'd0;
       rec_write <= 2'd0;
       rec_read <= 2'd0;
-      rec_ready <= 1'b0;
     end else begin
       rec_count <= rec_next;
       if (rec_pin_valid)
         rec_write <= rec_write + 2'd1;
       if (rec_pop)
         rec_read <= rec_read + 2'd1;
-      rec_ready <= rec_room;
     end
+  end
+
+  always @(posedge clk) begin
+    if (port_reset)
+      rec_ready <= 1'b0;
+    else
+      rec_ready <= rec_room;
   end
 
   // Pair rY beats into words
@@ -399,13 +406,19 @@ module tq_ccp #(
   wire [5:0] size_fill = luma_count - size_tail;
   wire       size_room = size_fill[5] | (size_fill < SIZE_DEPTH);
 
+  // Hold a luma block that would run further ahead of the oldest open Cr block than the pipeline can carry
+  // Luma levels can wait at the port for an rY block that is written only behind that Cr block's apply read,
+  // so the row stage, transpose and column stage must have room for every block between them.
+  wire [5:0] ahead_fill = luma_count - cr_count;
+  wire       ahead_room = ahead_fill[5] | (ahead_fill < LUMA_AHEAD);
+
   wire score_room = (score_count < SCORE_DEPTH);
   wire sad_room = (sad_words < SAD_WORDS);
   wire hold_room = (hold_count < HOLD_DEPTH);
   wire record_room = (record_count < RECORD_DEPTH);
 
   wire ccp_ok = ~beat_ccp | (ry_present & score_room & (beat_odd | sad_room));
-  wire first_ok = ~stage_first | (record_room & (~beat_luma | size_room));
+  wire first_ok = ~stage_first | (record_room & (~beat_luma | (size_room & ahead_room)));
   wire beat_ok = (~beat_odd | hold_room) & ccp_ok & first_ok;
 
   assign accept = stage_valid & beat_ok;

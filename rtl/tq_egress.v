@@ -6,6 +6,7 @@ module tq_egress #(
 ) (
   input  wire                 clk,
   input  wire                 reset,
+  input  wire                 port_reset,
   input  wire                 scan_en,
 
   input  wire                 lv_valid,
@@ -139,13 +140,19 @@ module tq_egress #(
   wire        out_load = !lvl_valid || lvl_ready;
   always @(posedge clk) begin
     if (reset) begin
-      lvl_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else if (out_load) begin
-      lvl_valid <= skid_valid || beat_push;
       skid_valid <= 1'b0;
     end else if (beat_push) begin
       skid_valid <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (port_reset) begin
+      lvl_valid <= 1'b0;
+    end else if (out_load) begin
+      lvl_valid <= skid_valid || beat_push;
     end
   end
 

@@ -5,6 +5,7 @@ module tq_ingress #(
 ) (
   input  wire        clk,
   input  wire        reset,
+  input  wire        port_reset,
   input  wire        scan_en,
 
   input  wire        res_valid,
@@ -108,15 +109,20 @@ module tq_ingress #(
       skid_count <= 3'd0;
       skid_write <= 2'd0;
       skid_read <= 2'd0;
-      res_ready <= 1'b0;
     end else begin
       skid_count <= skid_next;
       if (pin_valid)
         skid_write <= skid_write + 2'd1;
       if (skid_pop)
         skid_read <= skid_read + 2'd1;
-      res_ready <= room & pace;
     end
+  end
+
+  always @(posedge clk) begin
+    if (port_reset)
+      res_ready <= 1'b0;
+    else
+      res_ready <= room & pace;
   end
 
   // Header fields

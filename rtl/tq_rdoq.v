@@ -84,6 +84,7 @@ module tq_rdoq #(
   endfunction
 
   // bits of the remainder binarization
+  // The limited prefix of extended precision processing escapes at u of 130, after which every value takes 32 bins.
   function [5:0] remainder_bits;
     input [21:0] u;
     input [2:0]  k;
@@ -97,6 +98,7 @@ module tq_rdoq #(
         if (excess[b]) msb = b[4:0];
       end
       if (u < 22'd3) remainder_bits = {1'b0, u[4:0]} + 6'd1 + {3'b000, k};
+      else if (u >= 22'd130) remainder_bits = 6'd32;
       else remainder_bits = {msb, 1'b0} + 6'd4 + {3'b000, k};
     end
   endfunction
@@ -123,6 +125,9 @@ module tq_rdoq #(
   localparam J = 9;
   localparam Q = 16;
   localparam R = 17;
+
+  // vertical scan flag up to the last position lookup
+  reg  [F:0]        vertical;
 
   // input skid
   // The tiles see only the registered spare state as ready, so the token and credit checks end in this unit.
@@ -263,6 +268,7 @@ module tq_rdoq #(
     size[A] <= beat_desc[3:2];
     lambda[A] <= beat_desc[32:17];
     tail[A] <= {beat_desc[9], beat_desc[36:33]};
+    vertical <= {vertical[F-1:0], beat_desc[7:6] == 2'd2};
     for (s = 1; s < STAGES; s = s + 1) begin
       first[s] <= first[s-1];
       last[s] <= last[s-1];
@@ -674,8 +680,8 @@ module tq_rdoq #(
         g_gt1_coded[i] <= (count < 4'd8);
         g_gt2_coded[i] <= (count < 4'd8) && !any_gt1;
         g_rice[3*i +: 3] <= rice;
-        g_group_x[4*i +: 4] <= prefix_group(x_f);
-        g_group_y[4*i +: 4] <= prefix_group(y_f);
+        g_group_x[4*i +: 4] <= prefix_group(vertical[F] ? y_f : x_f);
+        g_group_y[4*i +: 4] <= prefix_group(vertical[F] ? x_f : y_f);
         g_suffix[3*i +: 3] <= {1'b0, suffix_length(x_f)} + {1'b0, suffix_length(y_f)};
       end
 

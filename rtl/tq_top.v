@@ -43,24 +43,30 @@ module tq_top #(
   );
 
   wire reset_ingress;
+  wire port_reset_ingress;
   wire reset_config;
   wire reset_ccp;
+  wire port_reset_ccp;
   wire reset_row;
   wire reset_transpose;
   wire reset_col;
   wire reset_tiles;
   wire reset_rdoq;
   wire reset_egress;
+  wire port_reset_egress;
 
-  tq_reset_pipe u_reset_ingress   (.clk(clk), .rst_sync_n(rst_sync_n), .reset(reset_ingress));
+  tq_reset_pipe u_reset_ingress   (.clk(clk), .rst_sync_n(rst_sync_n), .reset(reset_ingress),
+                                   .port_reset(port_reset_ingress));
   tq_reset_pipe u_reset_config    (.clk(clk), .rst_sync_n(rst_sync_n), .reset(reset_config));
-  tq_reset_pipe u_reset_ccp       (.clk(clk), .rst_sync_n(rst_sync_n), .reset(reset_ccp));
+  tq_reset_pipe u_reset_ccp       (.clk(clk), .rst_sync_n(rst_sync_n), .reset(reset_ccp),
+                                   .port_reset(port_reset_ccp));
   tq_reset_pipe u_reset_row       (.clk(clk), .rst_sync_n(rst_sync_n), .reset(reset_row));
   tq_reset_pipe u_reset_transpose (.clk(clk), .rst_sync_n(rst_sync_n), .reset(reset_transpose));
   tq_reset_pipe u_reset_col       (.clk(clk), .rst_sync_n(rst_sync_n), .reset(reset_col));
   tq_reset_pipe u_reset_tiles     (.clk(clk), .rst_sync_n(rst_sync_n), .reset(reset_tiles));
   tq_reset_pipe u_reset_rdoq      (.clk(clk), .rst_sync_n(rst_sync_n), .reset(reset_rdoq));
-  tq_reset_pipe u_reset_egress    (.clk(clk), .rst_sync_n(rst_sync_n), .reset(reset_egress));
+  tq_reset_pipe u_reset_egress    (.clk(clk), .rst_sync_n(rst_sync_n), .reset(reset_egress),
+                                   .port_reset(port_reset_egress));
 
   // Ingress to CCP
   wire              in_valid;
@@ -85,6 +91,7 @@ module tq_top #(
   tq_ingress #(.LANES(LANES)) u_ingress (
     .clk         (clk),
     .reset       (reset_ingress),
+    .port_reset  (port_reset_ingress),
     .scan_en     (scan_en),
     .res_valid   (res_valid),
     .res_ready   (res_ready),
@@ -149,6 +156,7 @@ module tq_top #(
   tq_ccp #(.LANES(LANES)) u_ccp (
     .clk       (clk),
     .reset     (reset_ccp),
+    .port_reset(port_reset_ccp),
     .scan_en   (scan_en),
     .in_valid  (in_valid),
     .in_ready  (in_ready),
@@ -341,6 +349,7 @@ module tq_top #(
   tq_egress #(.LANES(LANES)) u_egress (
     .clk         (clk),
     .reset       (reset_egress),
+    .port_reset  (port_reset_egress),
     .scan_en     (scan_en),
     .lv_valid    (lv_valid),
     .lv_response (lv_response),
