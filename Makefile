@@ -33,7 +33,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   "DONT_USE_CELLS=$(DONT_USE)"
 
 .PHONY: synth floorplan place cts cts-repair grt-repair route finish early check check-selftest test test-rtl test-layout signoff-ci signoff signoff-variant picture clean \
-  reset-sim reset-sim-selftest scan-sim scan-sim-selftest check-south-selftest
+  reset-sim reset-sim-selftest scan-sim scan-sim-selftest check-south-selftest bench-lanes4
 
 ifeq ($(VARIANT),b0)
 # With SYNTH_NETLIST_FILES the platform's synthesis copies the netlist and writes no canonical RTLIL, and
@@ -390,7 +390,7 @@ CI_VARIANT ?= ci
 test:
 	$(MAKE) -j2 test-rtl test-layout
 
-test-rtl: signoff-ci reset-sim reset-sim-selftest
+test-rtl: signoff-ci reset-sim reset-sim-selftest bench-lanes4
 
 test-layout:
 	$(MAKE) -j1 place VARIANT=$(CI_VARIANT) GPL_TIMING_DRIVEN=0
@@ -439,6 +439,10 @@ PICTURE_HEATMAP ?=
 picture: $(PICTURE_ODB)
 	PICTURE_ROUTED=$(PICTURE_ROUTED) PICTURE_HEATMAP="$(PICTURE_HEATMAP)" SOURCE_ODB=$(PICTURE_ODB) IMAGE=$(BUILD)/$(VARIANT)_$(PICTURE_NAME).png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -exit scripts/picture.tcl
+
+# The testbench runs of design.json on a copy of the RTL at four lanes, which sign-off does not build
+bench-lanes4:
+	LANES=4 WORK=$(BUILD)/bench_lanes4 scripts/bench_lanes.sh
 
 # Four-state reset check on the RTL file list of design.json
 reset-sim:

@@ -51,7 +51,10 @@
       "+test=dense +seed=3",
       "+test=malformed +seed=4",
       "+test=reset_mid +seed=5",
-      "+test=reset_min +seed=6"
+      "+test=reset_min +seed=6",
+      "+test=ahead +seed=7",
+      "+test=ahead_limit +seed=8",
+      "+test=rules +seed=9"
     ]
   },
   "spec": "doc/interface.rst",

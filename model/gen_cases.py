@@ -681,6 +681,101 @@ def malformed():
     return emit(stream)
 
 
+# Case: ahead
+
+def units_ahead(stream, sizes, ahead, ccp_pattern):
+    """Send luma blocks the given number ahead of the oldest open Cr block, with chroma of the same size."""
+    rng = stream.rng
+    first_luma = len(stream.luma)
+
+    def chroma(unit):
+        luma = stream.luma[first_luma + unit]
+        alpha = int(rng.choice(model.ALPHAS[1:]))
+        for component in (1, 2):
+            stream.block(component, chroma_like(rng, luma, alpha, 4000, 1200), ccp=ccp_pattern[unit])
+
+    for unit, size in enumerate(sizes):
+        if unit >= ahead:
+            chroma(unit - ahead)
+        stream.block(0, smooth(rng, size, 16000, 1200))
+    for unit in range(max(0, len(sizes) - ahead), len(sizes)):
+        chroma(unit)
+
+
+def ahead():
+    stream = Stream("ahead", 71)
+    rng = stream.rng
+    stream.configure([(64, 600), (58, 400), (70, 900), (52, 250)], random_tables(rng))
+
+    # Send 32x32 units at the limit, small luma blocks between large units, then mixed sizes
+    units_ahead(stream, [32] * 8, LUMA_AHEAD, [1] * 8)
+    units_ahead(stream, [32, 4, 4, 32, 4, 4, 32, 8, 8, 32], LUMA_AHEAD, [1] * 10)
+    sizes = [int(size) for size in rng.choice([4, 8, 16, 32], 24, p=[0.3, 0.3, 0.2, 0.2])]
+    units_ahead(stream, sizes, LUMA_AHEAD, [int(bit) for bit in rng.integers(0, 2, 24) | (np.arange(24) % 4 != 3)])
+    return emit(stream)
+
+
+def ahead_limit():
+    stream = Stream("ahead_limit", 73)
+    rng = stream.rng
+    stream.configure([(64, 600), (58, 400), (70, 900), (52, 250)], random_tables(rng))
+
+    # Send one luma block more than the limit ahead of the first Cr block
+    units_ahead(stream, [32] * (LUMA_AHEAD + 1), LUMA_AHEAD + 1, [1] * (LUMA_AHEAD + 1))
+    return emit(stream)
+
+
+# Case: rules
+
+def chroma_after(stream, size):
+    """Close the transform unit of the last luma block with zero chroma, so that later luma blocks are taken."""
+    for component in (1, 2):
+        stream.block(component, np.zeros((size, size), dtype=np.int64))
+
+
+def rules():
+    stream = Stream("rules", 79)
+    rng = stream.rng
+
+    # Escape of the limited remainder prefix, DC level 261 at QP 2 with every table at zero
+    stream.write(0x000, 2)
+    stream.write(0x001, 1024)
+    flat = np.full((4, 4), 52, dtype=np.int64)
+    escape_index = len(stream.marks)
+    stream.block(0, flat)
+    chroma_after(stream, 4)
+
+    # Last position of a vertical scan, priced by its row as x
+    stream.write(0x000, 20)
+    stream.write(0x001, 4096)
+    for group in range(1, 10):
+        stream.write(0x400 + group, 1023)
+    lone = np.zeros((4, 4), dtype=np.int64)
+    lone[0, 1] = 50
+    vertical_index = len(stream.marks)
+    stream.block(0, lone, transform=2, scan=2)
+    chroma_after(stream, 4)
+
+    # Large levels at low QP and every scan, with random tables
+    stream.configure([(0, 300), (3, 900), (6, 2000), (1, 40)], random_tables(rng))
+    for step in range(24):
+        size = 4 if step % 2 else 8
+        scan = step % 3
+        residual = full_scale(rng, size) if step % 4 < 2 else smooth(rng, size, 30000, 4000)
+        stream.block(0, residual, transform=2 * (step % 5 == 4), scan=scan, quantizer_set=step % 4)
+        chroma_after(stream, size)
+
+    reference = emit(stream)
+    escape = reference.blocks[escape_index]
+    if escape.levels[0] != 261 or escape.trailer != 0:
+        raise ValueError("rules: escape block gives level %d, trailer %04x" % (escape.levels[0], escape.trailer))
+    vertical = reference.blocks[vertical_index]
+    if vertical.levels[4] != 8 or vertical.trailer != 0x0004:
+        raise ValueError("rules: vertical block gives level %d, trailer %04x" % (vertical.levels[4], vertical.trailer))
+    print("%-13s escape level %d, vertical trailer %04x" % (stream.name, escape.levels[0], vertical.trailer))
+    return reference
+
+
 # Case: reset
 
 def reset_first():
@@ -708,7 +803,7 @@ def reset_second():
 def main():
     os.makedirs(CASE_DIR, exist_ok=True)
     start = time.time()
-    for case in (workload, sizes, config, dense, malformed, reset_first, reset_second):
+    for case in (workload, sizes, config, dense, malformed, reset_first, reset_second, ahead, ahead_limit, rules):
         case()
     print("generated in %.1f s" % (time.time() - start))
 

@@ -13,11 +13,14 @@ module tq_tb;
   localparam int RELEASE_DELAY = 32;
   localparam int RESET_CYCLES = 16;
   localparam int RESET_SETTLE = 8;
+  localparam int PORT_LOW_EDGE = 5;
   localparam int FIRST_ACCESS = 8;
   localparam int READY_EDGE = 8;
   localparam int IDLE_LIMIT = 10000;
   localparam int CYCLE_LIMIT = 300000;
   localparam int TAIL_CYCLES = 200;
+  localparam int HELD_BEATS = 7;
+  localparam int HELD_QUIET = 3000;
 
   // Clock and reset
   real period_ns = 1.0;
@@ -96,11 +99,15 @@ module tq_tb;
   int stream_total = 0;
   int stream_index = 0;
   int seed = 1;
+  int lanes = 2;
   int residual_gap_percent = 0;
   int rec_gap_percent = 0;
   int stall_percent = 0;
   int reset_total = 0;
   bit need_pending_ry = 1'b0;
+  bit hold_one_ry = 1'b0;
+  int held_block = -1;
+  int rec_wait_limit = 0;
 
   // Stream state
   int res_position = 0;
@@ -124,6 +131,8 @@ module tq_tb;
   int tail = 0;
   int resets_done = 0;
   bit previous_stall = 1'b0;
+  int rec_wait = 0;
+  int rec_wait_longest = 0;
   logic [113:0] previous_beat = '0;
   int unsigned random_state = 0;
   bit failed = 1'b0;
@@ -272,7 +281,7 @@ module tq_tb;
     for (int j = 0; j < LUMA_DEPTH; j++) release_cycle[j] = 32'h7fffffff;
 
     // Offer rY block 0 at once, so that reset release meets an access on both inputs
-    if (luma_count > 0) release_cycle[0] = 0;
+    if (luma_count > 0 && !hold_one_ry) release_cycle[0] = 0;
     $display("stream %0d: %s, %0d residual beats, %0d rY beats, %0d output beats, %0d blocks", stream_index, name,
              res_count, rec_count, lvl_count, blk_count);
   endtask
@@ -281,6 +290,7 @@ module tq_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("lanes=%d", lanes));
     void'($value$plusargs("period_ns=%f", period_ns));
     random_state = 32'h9e3779b9 ^ (seed * 32'h85ebca6b);
     if (random_state == 0) random_state = 1;
@@ -296,8 +306,23 @@ module tq_tb;
         residual_gap_percent = 0;
         rec_gap_percent = 0;
         stall_percent = 0;
+        rec_wait_limit = 3 * 1024 / lanes;
       end
       "sizes", "config", "dense", "malformed": ;
+      "ahead": begin
+        residual_gap_percent = 0;
+        rec_gap_percent = 0;
+        stall_percent = 0;
+        hold_one_ry = 1'b1;
+        rec_wait_limit = 3 * 1024 / lanes;
+      end
+      "ahead_limit": begin
+        residual_gap_percent = 0;
+        rec_gap_percent = 0;
+        stall_percent = 0;
+        held_block = 3;
+      end
+      "rules": ;
       "reset_mid": begin
         streams[0] = "reset_first";
         streams[1] = "reset_second";
@@ -320,7 +345,7 @@ module tq_tb;
       end
       default: fail("unknown test");
     endcase
-    $display("test %s, seed %0d, period %0.3f ns", test_name, seed, period_ns);
+    $display("test %s, seed %0d, %0d lanes, period %0.3f ns", test_name, seed, lanes, period_ns);
     stream_index = 0;
     start_stream();
   end
@@ -340,8 +365,9 @@ module tq_tb;
       while (!reset_due) begin
         @(posedge clk);
         #(period_ns * 0.1);
-        reset_due = cycle >= reset_target && (!need_pending_ry || rec_position < rec_limit);
-        if (cycle >= reset_target + 5000) fail("no cycle with rY pending for the mid-traffic reset");
+        reset_due = cycle >= reset_target && (!need_pending_ry || rec_position < rec_limit)
+                    && res_ready && rec_ready && lvl_valid && !lvl_ready;
+        if (cycle >= reset_target + 5000) fail("no cycle with every port open for the mid-traffic reset");
       end
 
       // Assert between clock edges, as the reset pin is asynchronous
@@ -388,7 +414,8 @@ module tq_tb;
     if (blocks_seen >= blk_count) fail("more blocks than the block file holds");
     last_cycle[blocks_seen] = cycle;
     if (block_component(blocks_seen) == 0) begin
-      if (luma_seen > 0) release_cycle[luma_seen] = cycle + RELEASE_DELAY;
+      if (hold_one_ry) release_cycle[luma_seen] = cycle;
+      else if (luma_seen > 0) release_cycle[luma_seen] = cycle + RELEASE_DELAY;
       luma_seen++;
     end
     if (block_probe(blocks_seen))
@@ -427,17 +454,24 @@ module tq_tb;
       start_stream();
     end
 
-    // Every neighbour idles while the reset reaches the units
+    // Check the ports from the first edge at which the units are in reset
+    // The power-on reset is judged only once it has settled, as the flops start from any value.
+    if (released ? reset_age >= PORT_LOW_EDGE : reset_age > RESET_SETTLE) begin
+      if (res_ready) fail($sformatf("res_ready high at edge %0d of reset", reset_age));
+      if (rec_ready) fail($sformatf("rec_ready high at edge %0d of reset", reset_age));
+      if (lvl_valid) fail($sformatf("lvl_valid high at edge %0d of reset", reset_age));
+    end
+
+    // Keep offering beats while a later reset reaches the units, so that a port left open takes one
+    // The output beat offered when the reset was asserted is held until the units are in reset, then taken.
+    rec_wait = 0;
     if (reset_age <= RESET_SETTLE) begin
-      res_valid <= 1'b0;
-      rec_valid <= 1'b0;
-      lvl_ready <= 1'b0;
+      res_valid <= released;
+      rec_valid <= released;
+      lvl_ready <= released && reset_age >= PORT_LOW_EDGE - 1;
       previous_stall = 1'b0;
       return;
     end
-    if (res_ready) fail("res_ready high during reset");
-    if (rec_ready) fail("rec_ready high during reset");
-    if (lvl_valid) fail("lvl_valid high during reset");
 
     // Offer the first beats of the new stream, to be taken in the first cycles after release
     release_ry();
@@ -450,6 +484,8 @@ module tq_tb;
     if (rec_limit > 0) begin
       rec_valid <= 1'b1;
       rec_data <= rec_memory[1];
+    end else begin
+      rec_valid <= 1'b0;
     end
     lvl_ready <= 1'b1;
     idle_cycles = 0;
@@ -488,7 +524,7 @@ module tq_tb;
     // Check the first access after reset
     if (since_release > FIRST_ACCESS && res_position == 0)
       fail("no residual beat accepted within 8 cycles of reset release");
-    if (since_release > FIRST_ACCESS && rec_count > 0 && rec_position == 0)
+    if (since_release > FIRST_ACCESS && rec_count > 0 && rec_position == 0 && !hold_one_ry)
       fail("no rY beat accepted within 8 cycles of reset release");
 
     // Check that a stalled output beat holds
@@ -504,6 +540,17 @@ module tq_tb;
       accept_cycle[res_position] = cycle;
       res_position++;
       idle_cycles = 0;
+      if (held_block >= 0 && res_position > block_first(held_block) + HELD_BEATS)
+        fail($sformatf("beat %0d of block %0d taken, more luma blocks ahead of the oldest Cr block than allowed",
+                       res_position - block_first(held_block), held_block));
+    end
+    if (rec_valid && !rec_ready) begin
+      rec_wait++;
+      if (rec_wait > rec_wait_longest) rec_wait_longest = rec_wait;
+      if (rec_wait_limit > 0 && rec_wait > rec_wait_limit)
+        fail($sformatf("rec_ready low for more than %0d cycles with an rY beat offered", rec_wait_limit));
+    end else begin
+      rec_wait = 0;
     end
     if (rec_valid && rec_ready) begin
       rec_position++;
@@ -518,8 +565,29 @@ module tq_tb;
 
     drive_residual();
     drive_rec();
-    lvl_ready <= quiet_now() || !chance(stall_percent);
+    lvl_ready <= (quiet_now() || !chance(stall_percent)) && !ry_held();
+    check_held();
     check_done();
+  endtask
+
+  // A reconstruction block that holds one rY block takes no level of the next luma block while it holds one
+  function automatic bit ry_held();
+    if (!hold_one_ry || rec_position >= rec_limit) return 1'b0;
+    return blocks_seen < blk_count && block_component(blocks_seen) == 0;
+  endfunction
+
+  // A stream that sends a luma block beyond the limit stops at res_ready inside that block
+  task automatic check_held();
+    if (held_block < 0 || idle_cycles < HELD_QUIET) return;
+    if (blocks_seen != held_block || lvl_position != block_output(held_block))
+      fail($sformatf("stopped with %0d blocks and %0d output beats, expected the %0d blocks before block %0d",
+                     blocks_seen, lvl_position, held_block, held_block));
+    if (res_position <= block_first(held_block))
+      fail($sformatf("block %0d was not offered", held_block));
+    $display("block %0d held at res_ready after %0d of its beats, %0d output beats received", held_block,
+             res_position - block_first(held_block), lvl_position);
+    $display("BENCH PASS");
+    $finish;
   endtask
 
   task automatic drive_residual();
@@ -567,6 +635,7 @@ module tq_tb;
     if (resets_done != reset_total) fail($sformatf("%0d resets done, %0d planned", resets_done, reset_total));
     report_rates();
     report_figures();
+    $display("longest wait at rec_ready with an rY beat offered: %0d cycles", rec_wait_longest);
     $display("BENCH PASS");
     $finish;
   endtask
