@@ -201,8 +201,9 @@ whose views are typical only. Setup is timed at SS, hold at SS and FF. In
 ``func`` the inputs ``scan_en`` and ``test_mode`` are held at 0, and in
 ``shift`` both are held at 1.
 
-Every input is registered at the pin and every output leaves from a flop.
-The budget of each port is the time that your side may use, counted from the
+Every input but ``lvl_ready`` is registered at the pin, and ``lvl_ready``
+drives the load enable of the output registers. Every output leaves from a
+flop. The budget of each port is the time that your side may use, counted from the
 mean clock arrival at the block's registers, so the block keeps the rest of
 the period less the uncertainty. The minimum delay is 0 on every port.
 

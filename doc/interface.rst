@@ -11,8 +11,11 @@ Ports
 -----
 
 Every transfer takes place on a rising edge of ``clk`` where both valid and
-ready are high. Every input is registered at the pin and every output leaves
-from a flop.
+ready are high. A source may lower valid or change its data before its beat is
+taken, and the block holds ``lvl_valid``, ``lvl_kind``, ``lvl_data`` and
+``lvl_trailer`` until their beat is taken. Every input but ``lvl_ready`` is
+registered at the pin, and ``lvl_ready`` drives the load enable of the output
+registers. Every output leaves from a flop.
 
 .. list-table::
    :header-rows: 1
@@ -238,11 +241,10 @@ covers the two synchronizer stages, four stages of reset pipe, and enough
 clocked cycles in reset for every pipeline and handshake to clear, with every
 clock gate held open. A shorter pulse may leave the block in an unknown state.
 
-From the eighth rising edge of ``clk`` after ``rst_n`` falls, and until the
-reset pipe has released every unit, ``res_ready``, ``rec_ready`` and
-``lvl_valid`` are low. In the first seven cycles the reset is still on its way
-through the synchronizer and the reset pipe, and a transfer in those cycles
-is lost. Counting the first rising edge of ``clk`` that samples ``rst_n``
+Counting the first rising edge of ``clk`` after ``rst_n`` falls as edge 1,
+``res_ready``, ``rec_ready`` and ``lvl_valid`` are low from edge 5 until the
+reset pipe has released every unit. At edges 1 to 4 the reset is still on its
+way through the reset pipe, and a transfer at those edges is lost. Counting the first rising edge of ``clk`` that samples ``rst_n``
 high as edge 1, ``res_ready`` and ``rec_ready`` are low at edges 1 to 7 and
 high at edge 8, so the first transfer on each input is taken at exactly the
 eighth edge after release. Reset clears every buffer: blocks in flight, stored rY,
@@ -325,9 +327,12 @@ coded, plus ``GT2[c][t][l > 2]`` when the greater-than-2 bin is coded and
 ``l > 1``, plus ``32 * bits(l - base, k)`` when ``l >= base``. ``base`` is 1,
 plus 1 when the greater-than-1 bin is coded, plus 1 more when the
 greater-than-2 bin is coded. With ``u = v >> k``, ``bits(v, k)`` is
-``u + 1 + k`` for ``u < 3`` and ``2 * floor(log2(u - 2)) + 4 + k`` otherwise.
-These follow the binarization of coeff_abs_level_remaining in H.265 clause
-9.3.3.11.
+``u + 1 + k`` for ``u < 3``, ``2 * floor(log2(u - 2)) + 4 + k`` for ``u`` from
+3 to 129, and 32 for ``u`` of 130 or more. These follow the binarization of
+coeff_abs_level_remaining in H.265 clause 9.3.3.11. With extended precision
+processing its suffix is the limited k-th order Exp-Golomb binarization of
+clause 9.3.3.4, with a log2TransformRange of 22, whose prefix escapes at
+``u = 130``.
 
 Last position. The trellis settles the last position in the same pass, as the
 reference encoder does after its main loop. A running sum ``S`` starts at 0.
@@ -336,8 +341,9 @@ At each position ``q``, in reverse scan order, and before ``q`` is added to
 ``V = S + ((LAMBDA * (LAST[c][0][gx] + LAST[c][1][gy] + 32 * (sx + sy))) >> 8)
 - ((LAMBDA * SIG[c][x][1]) >> 8)``, and when ``V`` is less than the best so
 far, ``q`` becomes the last position. ``(gx, sx)`` and ``(gy, sy)`` are the
-prefix group and the suffix length of the column and the row of ``q``, as in
-H.265 clause 7.4.9.11 (last_sig_coeff_x_prefix): for a coordinate ``p`` the
+prefix group and the suffix length of the column and the row of ``q``, and of
+the row and the column on a vertical scan, as in H.265 clause 7.4.9.11
+(last_sig_coeff_x_prefix), which swaps the two coordinates when scanIdx is 2: for a coordinate ``p`` the
 group is ``p`` for ``p < 4`` and ``2 * floor(log2(p)) + ((p >> (floor(log2(p))
 - 1)) & 1)`` otherwise, and the suffix length is 0 for ``p < 4`` and
 ``floor(log2(p)) - 1`` otherwise. Then ``S`` grows by ``D(0) - J(chosen)``.
@@ -354,8 +360,8 @@ beat sent is the highest beat that holds a nonzero chosen level, and every
 beat below it follows, down to beat 0. Beat 0 is always sent and has kind 1
 (last beat of the block), with the trailer on ``lvl_trailer``. All earlier
 beats have kind 0. A block with no nonzero chosen level sends beat 0 alone. A
-block of N x N therefore sends between 1 and N*N/4 beats, never more than it
-received. A block that the settle finds empty (final ``S`` below the best
+block of N x N therefore sends between 1 and N*N/4 beats, and a block that was
+not cut short never sends more beats than it received. A block that the settle finds empty (final ``S`` below the best
 candidate cost) has already sent its chosen levels, and its trailer then has
 the empty bit set and a last position of 0.
 
@@ -394,30 +400,39 @@ Reconstructed luma
 The reconstruction block returns exactly one rY block for every luma block, in
 order, as N*N/4 beats in raster order, including all-zero blocks and blocks of
 transform units with CCP off. Counting from reset, the j-th Cb block and the
-j-th Cr block belong to the transform unit of the j-th luma block, and must
-have its size. Dropped packets are not counted. At most 16 luma blocks can be
-sent ahead of the Cr block of the oldest transform unit that has not passed
-the CCP unit. A 17th luma block waits at ``res_ready`` until that Cr block
+j-th Cr block belong to the transform unit of the j-th luma block. Dropped
+packets are not counted. Within a transform unit the Cb block comes before the
+Cr block, and a Cb or Cr block with CCP on comes after the Cr block of every
+earlier transform unit. At most three luma blocks can be sent ahead of the Cr
+block of the oldest transform unit that has not passed the CCP unit, since the
+pipeline behind the CCP unit can carry no more while a reconstruction block
+that holds one rY block waits at ``rec_ready``. Of a fourth luma block at most
+seven beats are taken, and the rest waits at ``res_ready`` until that Cr block
 arrives, so a stream that holds back the Cr block behind more luma blocks
-stops the input for good. A Cb or Cr block whose
-luma block has not been sent is outside this specification. A chroma block whose size
-differs from its rY block is processed with a weight of 0 and does not wait
-for rY.
+stops the input for good. A Cb or Cr block whose luma block has not been sent
+is outside this specification. A chroma block whose size differs from its rY
+block is allowed: it is processed with a weight of 0 and does not wait for rY.
 
 rY of a transform unit is held until its Cr block has passed the CCP unit,
 with CCP on or off. The next rY block is then written beat by beat behind the
 apply read of that Cr block, and ``rec_ready`` is low for any beat that would
-overwrite rY still needed. A Cb or Cr block with CCP on can only be scored on
-positions whose rY has arrived, so ``res_ready`` stays low for a chroma beat
-until the rY beat at the same position has been accepted.
+overwrite rY still needed. An rY block that arrives after its Cr block has passed the CCP
+unit is taken and discarded. A Cb or Cr block with CCP on can only be scored
+on positions whose rY has arrived, so ``res_ready`` takes at most seven beats
+past a chroma beat whose rY beat has not been accepted, and that chroma beat
+waits inside the block until it has been.
 
 Full rate therefore needs each transform unit's rY to arrive ahead of its
 chroma: the first rY beat of a transform unit is needed in the cycle in which
 its Cb block's first beat is offered, and each later rY beat ``b`` in the
 cycle in which chroma beat ``b`` is offered. A stream that is later is slowed
-by ``res_ready`` and never corrupted. ``rec_ready`` can stay low for up to one
-block time of the chroma blocks, so the reconstruction block must be able to
-hold one luma block of rY.
+by ``res_ready`` and never corrupted. With residual beats offered at full rate
+and ``lvl_ready`` low only while the reconstruction block holds an rY block
+that has not been taken whole, ``rec_ready`` stays low for at most three block
+times of a 32x32 block with an rY beat offered: 1,536 cycles at two lanes and
+768 at four. The reconstruction block must be able to hold one luma block of
+rY, and it may hold ``lvl_ready`` low on the levels of the next luma block
+while it does.
 
 Ordering and rate
 -----------------
@@ -433,4 +448,4 @@ and, once its buffers are full, ``res_ready`` and ``rec_ready``.
 
 Blocks smaller than 32x32 go through the transform at two rows at a time, so
 4x4 blocks are accepted at one beat a cycle only at four lanes and without
-CCP. The rate of each block size is recorded in the workload results.
+CCP. Other block sizes have no rate target.

@@ -122,6 +122,14 @@ about 330 cycles from Y1's last level to its first rY beat. The first
 transform unit after a reset has only one block time, so Cb0 waits for rY0
 once.
 
+The block takes at most three luma blocks ahead of the Cr block of the oldest
+open transform unit, and holds a fourth at ``res_ready``. rY of a luma block is
+written only behind the apply read of the previous unit's Cr block, and a
+reconstruction block that holds one rY block keeps the next luma block's
+levels waiting until then. Every block between those levels and that Cr block
+must therefore fit in the row stage, transpose and column stage, and with
+four luma blocks ahead at 32x32 they do not.
+
 Numbers
 -------
 
@@ -303,7 +311,10 @@ Clocks, reset and test
 
 ``tq_reset_sync`` releases ``rst_n`` after two flops and is bypassed when
 ``test_mode`` is 1. A reset pipe of four flops feeds each unit, and every
-other flop has a synchronous reset. Each unit ORs its piped reset into the
+other flop has a synchronous reset. The port registers ``res_ready``,
+``rec_ready`` and ``lvl_valid`` are cleared from the last two pipe stages, one
+edge ahead of their unit and released with it, so that no port takes a
+transfer at the unit's first edge in reset. Each unit ORs its piped reset into the
 enable of every clock gate it owns, so every flop sees clock edges during
 reset. The minimum reset length of 16 cycles covers the two synchronizer
 stages, the four pipe stages and ten cycles of reset in every unit, which is
@@ -328,8 +339,10 @@ of the placed netlist in Icarus at 10 ns and checks it at each
 
 Port budgets count from the mean clock arrival at the registers: 400 ps for
 the residual port, 500 ps for reconstructed luma and for levels, each ready
-with its interface's budget. Every input is registered at the pin and every
-output leaves from a flop, so each port path holds one flop and its wire.
+with its interface's budget. Every input but ``lvl_ready`` is registered at
+the pin, and ``lvl_ready`` drives the load enable of the output registers.
+Every output leaves from a flop, so each port path holds one flop and its
+wire, apart from that load enable.
 
 Power
 -----
