@@ -434,7 +434,10 @@ finding names its run in the design review table.
 
 The mutant check draws 30 mutants over all modules and 20 in control logic.
 At two lanes and commit 071d8b7 the bench catches 29 and 20 of them. The
-table lists the survivors of that draw and of earlier ones. They were studied
+draw on the mended RTL of commit 8b24c17 left two survivors among the 30:
+the transpose write clock below, and one bit of the rY word that the weight
+search reads stuck at 0, which the single-bit weight blocks of the
+``rules`` run now catch. The table lists the survivors that no test shows. They were studied
 by reading the RTL and by directed runs, not by a formal proof:
 
 .. list-table::
@@ -462,11 +465,13 @@ only back-pressure would reach are not exercised.
 RTL freeze
 ----------
 
-The RTL is frozen at its content of commit 28bddf0. At freeze the seven runs
+The RTL was frozen at its content of commit 28bddf0, and changed once after
+the freeze, at commit 8b24c17, to mend four defects (``runs/mends.rst``) in a
+new run of the flow from synthesis. At freeze the seven runs
 of the testbench cover 99.88% of the lines and 99.06% of the branches
 (``signoff run --only coverage``, no exclusions), and CI checks coverage from
 then on. The frozen RTL synthesizes to 272,060 cells without buffers
 and ties. The first estimate of 50,000 instances was corrected to the
 two-lane trial synthesis, and the specification now plans 300,000 cells
-(``runs/synth-lanes.rst``). Any later change to the RTL is made as an ECO on the
+(``runs/synth-lanes.rst``). Any other change to the RTL is made as an ECO on the
 frozen design, with its patch in ``eco/``.

@@ -765,7 +765,21 @@ def rules():
         stream.block(0, residual, transform=2 * (step % 5 == 4), scan=scan, quantizer_set=step % 4)
         chroma_after(stream, size)
 
+    # Let weight 8 win on a single rY bit, for every bit of an rY word as the weight search reads it
+    first_weight = len(stream.marks)
+    for half in range(2):
+        for lane in range(4):
+            for bit in range(17):
+                luma = np.zeros((4, 4), dtype=np.int64)
+                luma.reshape(-1)[4 * half + lane] = (1 << bit) if bit < 16 else SAMPLE_LOW
+                stream.block(0, luma, luma=luma, transform=2)
+                for component in (1, 2):
+                    stream.block(component, luma, ccp=1, transform=2)
+
     reference = emit(stream)
+    weights = [block.alpha for block in reference.blocks[first_weight:] if block.header.component]
+    if weights != [8] * 272:
+        raise ValueError("rules: the single-bit weight blocks give weights %s" % sorted(set(weights)))
     escape = reference.blocks[escape_index]
     if escape.levels[0] != 261 or escape.trailer != 0:
         raise ValueError("rules: escape block gives level %d, trailer %04x" % (escape.levels[0], escape.trailer))

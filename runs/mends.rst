@@ -1,0 +1,155 @@
+RTL mends after the freeze
+==========================
+
+Four defects of the frozen RTL were mended in one change (commit
+``8b24c17``), as a new run rather than an ECO: A0 is built again from
+synthesis, and B0 is to be built from A0's new final netlist. Each defect
+shows at the ports with a stream that the specification allowed. The
+testbench runs that show them are in commit ``fe7e731`` and the
+specification's new rules in commit ``3eea29a``.
+
+Defects and mends
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Defect
+     - Cause
+     - Mend
+   * - Four 32x32 luma blocks ahead of the oldest open Cr block, against a
+       reconstruction block that holds one rY block, stopped every port
+       about 3,300 cycles after reset
+     - rY of a luma block is written behind the apply read of the previous
+       unit's Cr block, and the next luma block's levels wait for that rY at
+       the port. The blocks between them then fill the row stage, transpose
+       and column stage, and the Cr block's apply read stops. The block
+       took up to 16 luma blocks ahead (``SIZE_DEPTH``)
+     - ``tq_ccp`` holds a luma block at the CCP input while three are ahead
+       of the oldest Cr block that has not arrived (``LUMA_AHEAD``)
+   * - ``res_ready``, ``rec_ready`` and ``lvl_valid`` still high at edge 5
+       of a reset, the first edge at which their unit is in reset
+     - The port registers were cleared by the unit's own piped reset, so at
+       edge 5 they held the value set at edge 4
+     - ``tq_reset_pipe`` also gives ``port_reset``, its last two stages
+       ORed, which clears the three registers at edge 4 and releases them
+       with the unit
+   * - Level 260 in place of 261 for a DC coefficient of 3328 at QP 2
+     - ``remainder_bits`` in ``tq_rdoq`` and the model counted the unlimited
+       Exp-Golomb prefix. With extended precision processing the prefix
+       escapes at u = 130, where every value takes 32 bins
+     - Both return 32 bins for u of 130 or more
+   * - An empty block in place of last position 4 on a vertical scan
+     - The last-position groups took x from the column on every scan, where
+       H.265 clause 7.4.9.11 swaps the coordinates when scanIdx is 2
+     - ``tq_rdoq`` carries a vertical-scan flag to the lookup stage and swaps
+       the coordinates there; the model swaps them in ``last_cost``
+
+The stream of four blocks ahead cannot complete with one rY block in the
+memory plan, whatever the block admits: the Cr block's whole apply read
+must pass while the second luma block's levels wait at the port and the
+third luma block and the Cb block lie between them, and the row stage,
+transpose and column stage hold no more than that. Run against the
+one-block reconstruction model, eight such units stopped on the old RTL
+with an rY beat waiting at ``rec_ready`` for more than 1,800 cycles (the
+bench's bound in that trial), at cycle 5,427 at two lanes and 3,722 at four. The specification therefore
+limits the stream to three luma blocks ahead, and the stream of four ahead
+now stops at ``res_ready`` after seven beats of its fourth luma block, as
+the specification states for a stream that holds back the Cr block.
+
+Testbench runs
+--------------
+
+Three runs were added to the bench, and the two reset runs check more:
+
+- ``ahead``: eight 32x32 units, ten units with small luma blocks between
+  32x32 ones and 24 units of random sizes, each with luma three blocks
+  ahead and CCP on, against a reconstruction block that returns each rY
+  block from the cycle after the luma block's last level, holds one, and
+  keeps ``lvl_ready`` low on the next luma block's levels until it has been
+  taken. It fails when an rY beat waits at ``rec_ready`` for more than three
+  block times of a 32x32 block, as does ``workload``.
+- ``ahead_limit``: four 32x32 luma blocks ahead of the first Cr block. It
+  fails when more than seven beats of the fourth are taken, and passes once
+  the ports have been quiet for 3,000 cycles with every level of the first
+  three blocks received.
+- ``rules``: the escape case and the vertical case above, closed by zero
+  chroma blocks, then 24 blocks of large levels at QP 0 to 6 with every scan
+  and random tables. The generator stops unless the model gives level 261
+  and trailer 0x0004 for the two cases.
+- ``reset_mid`` and ``reset_min`` now assert a mid-traffic reset in a cycle
+  in which ``res_ready`` and ``rec_ready`` are high and an output beat is
+  held, offer beats on both inputs through the first eight edges, take the
+  held beat from edge 5, and fail when any of the three ports is high at
+  edge 5 or later.
+
+The same bench at both lane counts, on the RTL before the mends (commit
+``e2bfa2f``) and after it (Verilator, ``scripts/bench_lanes.sh`` at four
+lanes, the sign-off command at two):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Before, LANES = 2
+     - Before, LANES = 4
+     - After, both
+   * - ``ahead_limit``
+     - beat 8 of block 3 taken
+     - beat 8 of block 3 taken
+     - pass, held after 7 beats
+   * - ``rules``
+     - beat 0 differs (level 0x104 for 0x105)
+     - beat 0 differs
+     - pass
+   * - ``reset_mid``, ``reset_min``
+     - ``res_ready`` high at edge 5
+     - ``res_ready`` high at edge 5
+     - pass
+   * - ``sizes``
+     - beat 175 differs (a vertical block)
+     - beat 175 differs
+     - pass
+   * - ``ahead``
+     - pass
+     - pass
+     - pass
+
+``ahead`` passes before the mend too, since it keeps to the new limit; the
+stream of three ahead completed on the old design as well. To see each reset
+check fail alone, copies of the mended RTL with one port's clear undone were
+run: each reset run then fails on that port (``res_ready``, ``rec_ready`` or
+``lvl_valid`` high at edge 5). With the vertical swap undone, ``rules``
+fails at the vertical block (trailer 0x4000 for 0x0004) and ``sizes`` at
+beat 175.
+
+The longest wait of an rY beat at ``rec_ready`` (cycles with ``rec_valid``
+high and ``rec_ready`` low), from the mended RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream
+     - LANES = 2
+     - LANES = 4
+   * - ``workload`` (Y0, Y1, Cb0, Cr0, Y2 order, rY 32 cycles after the levels)
+     - 426
+     - 222
+   * - ``workload`` with the one-block reconstruction model
+     - 266
+     - 12
+   * - ``ahead``
+     - 916
+     - 440
+   * - six further random streams three ahead (not committed)
+     - 750 to 1,154
+     - 256 to 406
+
+The specification gives three block times (1,536 and 768 cycles) as the
+bound at full rate, which the bench checks on ``ahead`` and ``workload``.
+That bound rests on these runs and on the order of blocks that the limit
+allows, not on a proof.
+
+``signoff run signoff/tq.toml --only lock,design,bench`` passes with 13
+bench items (24 s), and coverage passes. ``make bench-lanes4`` passes all
+10 runs at four lanes; on the RTL of ``e2bfa2f`` it failed 5 of them.
