@@ -244,11 +244,13 @@ clock gate held open. A shorter pulse may leave the block in an unknown state.
 Counting the first rising edge of ``clk`` after ``rst_n`` falls as edge 1,
 ``res_ready``, ``rec_ready`` and ``lvl_valid`` are low from edge 5 until the
 reset pipe has released every unit. At edges 1 to 4 the reset is still on its
-way through the reset pipe, and a transfer at those edges is lost. Counting the first rising edge of ``clk`` that samples ``rst_n``
+way through the reset pipe, and a transfer at those edges is lost.
+
+On release, counting the first rising edge of ``clk`` that samples ``rst_n``
 high as edge 1, ``res_ready`` and ``rec_ready`` are low at edges 1 to 7 and
 high at edge 8, so the first transfer on each input is taken at exactly the
-eighth edge after release. Reset clears every buffer: blocks in flight, stored rY,
-pending configuration reads, and every configuration register.
+eighth edge after release. Reset clears every buffer: blocks in flight, stored
+rY, pending configuration reads, and every configuration register.
 
 A reset of this block alone is allowed only if its neighbours restart with
 it. Before ``rst_n`` is released, the residual generator must discard the rest
@@ -416,11 +418,11 @@ block is allowed: it is processed with a weight of 0 and does not wait for rY.
 rY of a transform unit is held until its Cr block has passed the CCP unit,
 with CCP on or off. The next rY block is then written beat by beat behind the
 apply read of that Cr block, and ``rec_ready`` is low for any beat that would
-overwrite rY still needed. An rY block that arrives after its Cr block has passed the CCP
-unit is taken and discarded. A Cb or Cr block with CCP on can only be scored
-on positions whose rY has arrived, so ``res_ready`` takes at most seven beats
-past a chroma beat whose rY beat has not been accepted, and that chroma beat
-waits inside the block until it has been.
+overwrite rY still needed. An rY block that arrives after its Cr block has
+passed the CCP unit is taken and discarded. A Cb or Cr block with CCP on can
+only be scored on positions whose rY has arrived, so ``res_ready`` takes at
+most seven beats past a chroma beat whose rY beat has not been accepted, and
+that chroma beat waits inside the block until it has been.
 
 Full rate therefore needs each transform unit's rY to arrive ahead of its
 chroma: the first rY beat of a transform unit is needed in the cycle in which
