@@ -836,3 +836,33 @@ that figure.
      - \-
      - \-
      - ``route-a0.rst``
+   * - place-a0-18
+     - 8b24c17
+     - A0 synthesis (295,852 cells) and placement of the mended RTL, gates clean; check 19 of 20 (utilization 47.0% before the tree)
+     - -39.2
+     - -0.1
+     - -11.9
+     - \-
+     - \-
+     - 40,844
+     - ``mends.rst``
+   * - cts-a0-18
+     - 8b24c17
+     - A0 tree with the port-clock step counting scan ports (worst port register +28.1 ps), repair after the tree (55 hold buffers)
+     - +0.3 (placement)
+     - \-
+     - +10.0
+     - \-
+     - \-
+     - \-
+     - ``mends.rst``
+   * - grt-repair-a0-18
+     - 8b24c17
+     - A0 repair on global-route parasitics in two passes (172 and 35 hold buffers); flow's global route 0 overflow, 2,411,309 um
+     - -66.0 (flow's global route)
+     - \-
+     - +5.3
+     - 0
+     - \-
+     - \-
+     - ``mends.rst``

@@ -153,3 +153,66 @@ allows, not on a proof.
 ``signoff run signoff/tq.toml --only lock,design,bench`` passes with 13
 bench items (24 s), and coverage passes. ``make bench-lanes4`` passes all
 10 runs at four lanes; on the RTL of ``e2bfa2f`` it failed 5 of them.
+
+Run place-a0-18: A0 from synthesis of the mended RTL
+----------------------------------------------------
+
+``make place VARIANT=a0 NUM_CORES=12`` on the RTL of commit ``8b24c17``
+with the flow files of ``e2bfa2f`` (unchanged since). Synthesis took 12
+minutes and gave 295,852 cells (51,806 um² with the macros), global
+placement 13.5 minutes, and detailed placement with the placement gates
+8 minutes::
+
+    Placed timing at ss: setup WNS -39.2 ps, TNS -109.6 ps, hold WNS 25.9 ps
+    Placed timing at ff: setup WNS 213.4 ps, TNS 0.0 ps, hold WNS -11.9 ps
+    Placement gates: constraints, placement, macros and supplies clean
+
+The floorplan and scan check passes 19 of 20 items on the placed database.
+Utilization reads 47.0% (40,844 um² of cells) against 50 ± 2, as on
+place-a0-16 (47.2%), since the tree and the repairs are still to come; the
+item is judged on the final database. SLVT is 20.8% of 291,027 cells, and
+the 16 chains hold 2,195 to 2,196 flops.
+
+Run cts-a0-18 and grt-repair-a0-18: tree, port clocks and repairs
+----------------------------------------------------------------
+
+``make cts VARIANT=a0 NUM_CORES=12``. The tree took 8 minutes with the
+port-clock step, which now counts the scan ports' registers too (419 port
+registers, commit ``bcecd75``). It moved five clock pins in one round and
+brought every port register within 30 ps of the mean on placement
+parasitics::
+
+    port_clock: round 1: 419 port registers, mean arrival 617.5 ps, 115 beyond 30 ps, worst -61.5 ps at u_tiles/write_data\[225\]$_DFF_P_
+    port_clock: after round 1: 419 port registers, mean arrival 621.4 ps, 0 beyond 30 ps, worst +28.1 ps at u_col/u_core/g_column\[1\].stage0_digits\[190\]$_DFF_P_
+
+The repair after the tree buffered 47 nets and ended at setup +0.3 ps and
+hold +10.0 ps with 55 hold buffers. The two passes on global-route
+parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Global route before
+     - SPEF read
+     - After repair
+     - Hold buffers
+   * - 1
+     - -70.6 ps, hold -7.8 ps
+     - -56.9 ps
+     - -10.7 ps, hold +10.0 ps
+     - 172
+   * - 2
+     - -61.7 ps, hold +5.5 ps
+     - -46.3 ps
+     - -9.8 ps, hold +10.0 ps
+     - 35
+
+The flow's global route of the result has no overflow (2,411,309 um, M2 at
+56.6%) and reads::
+
+    grt_report: setup -66.0 ps, hold 5.3 ps, 63 slew and 0 capacitance violations
+
+against -103.8 ps on grt-repair-a0-17 and -115.7 ps on the route of
+drt-a0-16, both of the RTL before the mends. Unlike those runs, neither
+repair pass reached 0 ps on its own parasitics.
