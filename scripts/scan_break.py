@@ -51,9 +51,12 @@ def main():
         sys.exit(1)
 
     # Swap the SI nets of the flop at the position and the next, later one first to keep the offsets valid
+    # An escaped name ends at white space, so one is written after it.
     first, second = chain[args.position], chain[args.position + 1]
     for (name, offset, net), new_net in sorted(((second[:3], first[2]), (first[:3], second[2])),
                                                key=lambda item: -item[0][1]):
+        if new_net.startswith("\\"):
+            new_net += " "
         text = text[:offset] + new_net + text[offset + len(net):]
     open(args.out, "w").write(text)
     print(f"scan_break: chain {args.chain}, SI nets of flops {args.position} ({first[0]}) and "
