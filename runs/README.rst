@@ -866,3 +866,13 @@ that figure.
      - \-
      - \-
      - ``mends.rst``
+   * - drt-a0-18
+     - 8b24c17
+     - A0 detailed route of the mended RTL, whole schedule in one session (1 hour 24 minutes, 49.0 GB): 0 violations; final database: check 20 of 20 (48.6%, SLVT 20.6%), scan shift 16 of 16 and its self-test
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - 42,277
+     - ``mends.rst``

@@ -216,3 +216,36 @@ The flow's global route of the result has no overflow (2,411,309 um, M2 at
 against -103.8 ps on grt-repair-a0-17 and -115.7 ps on the route of
 drt-a0-16, both of the RTL before the mends. Unlike those runs, neither
 repair pass reached 0 ps on its own parasitics.
+
+Run drt-a0-18: detailed route of the mended A0
+----------------------------------------------
+
+``make route VARIANT=a0 NUM_CORES=14`` on grt-repair-a0-18, with nothing
+else beside it. The router ran its whole schedule in one session and left
+no violation (``make route-table``)::
+
+    Iteration  Kind             Violations    Elapsed        CPU  Memory (MB)    Peak (MB)
+    0          optimization          64421   00:24:32   04:31:41     43933.07     47819.73
+    1          optimization           6626   00:39:50   06:01:51     38722.24     47819.73
+    2          optimization           4027   00:11:41   02:13:01     35608.54     47819.73
+    3          optimization            124   00:04:16   00:46:04     36060.46     47819.73
+    4          optimization              1   00:00:36   00:02:28     36068.21     47819.73
+    5          guides tiles              1   00:00:02   00:00:03     36073.03     47819.73
+    6          stubborn tiles            0   00:00:08   00:01:18     36080.60     47819.73
+    total                                0   01:21:15   13:36:36     36080.75     47819.73
+
+The step took 1 hour 24 minutes with a peak of 49.0 GB, up to about 20 GB
+of it in swap, against 2 hours 5 minutes for drt-a0-16. The post-route ECO
+(``make eco``) was not run: its routing session on drt-a0-16 took over three
+hours. Fill, the final report and the GDS merge (``make finish-stage``)
+took 16 minutes. The final report's own drop analysis (9.68%) feeds the
+grid from the platform's defaults and is not the sign-off figure.
+
+On the final database the floorplan and scan check passes all 20 items:
+utilization 48.6% (42,277 um² of cells), SLVT 20.6% of 300,624 cells, and
+16 chains of 2,195 to 2,196 flops. The scan shift simulation of the final
+netlist passes all 16 chains. Its self-test first judged no chain: the copy
+that ``scripts/scan_break.py`` wrote put an escaped net name before a
+closing parenthesis with no space, which Icarus rejects. With that fixed
+(commit of this record) the self-test fails chain 5 alone, as it must.
+``doc/a0_final.png`` is drawn from this database.
