@@ -876,3 +876,23 @@ that figure.
      - 0
      - 42,277
      - ``mends.rst``
+   * - place-b0-4
+     - 8b24c17
+     - B0 (372.222 x 257.4 um) placed from drt-a0-18's final netlist, gates clean
+     - -239.2
+     - -2.3
+     - -11.6
+     - \-
+     - \-
+     - \-
+     - ``mends.rst``
+   * - grt-repair-b0-4
+     - 8b24c17
+     - B0 tree (worst port register -43.1 ps), repair after the tree and two passes on global-route parasitics (69 hold buffers); not routed
+     - -2.0 (repair's own)
+     - \-
+     - +6.9
+     - \-
+     - \-
+     - \-
+     - ``mends.rst``

@@ -249,3 +249,62 @@ that ``scripts/scan_break.py`` wrote put an escaped net name before a
 closing parenthesis with no space, which Icarus rejects. With that fixed
 (commit of this record) the self-test fails chain 5 alone, as it must.
 ``doc/a0_final.png`` is drawn from this database.
+
+Run place-b0-4: B0 from the mended A0's final netlist
+-----------------------------------------------------
+
+``make b0-outline`` on drt-a0-18's final database::
+
+    b0_outline: B0 372.222 x 257.400 um, die area 95810 um2, 76879 um2 free, utilization 54.99%
+    b0_outline: PASS, 372.222 um is within the B0 limit of 381.5 um
+
+``make place VARIANT=b0 NUM_CORES=4`` at low priority beside A0's sign-off
+run read A0's final netlist without its taps and fill and placed it
+(global placement 15 minutes, detailed placement 7)::
+
+    Placed timing at ss: setup WNS -239.2 ps, TNS -2288.0 ps, hold WNS 12.0 ps
+    Placed timing at ff: setup WNS 243.5 ps, TNS 0.0 ps, hold WNS -11.6 ps
+    Placement gates: constraints, placement, macros and supplies clean
+
+The next stage target, ``make cts VARIANT=b0``, found synthesis, floorplan
+and placement current (``Nothing to be done``), so the fix of commit
+``9a75914`` for B0's stage targets works.
+
+Run cts-b0-4 and grt-repair-b0-4: B0's tree and repairs
+-------------------------------------------------------
+
+``make cts VARIANT=b0 NUM_CORES=4`` at low priority beside A0's sign-off
+run. The port-clock step counted 415 port registers and took the worst from
++104.7 to -43.1 ps in two rounds, seven clock pins in all::
+
+    port_clock: round 1: 415 port registers, mean arrival 537.5 ps, 233 beyond 30 ps, worst +104.7 ps at u_ingress/pin_valid_raw$_SDFF_PP0_
+    port_clock: after: 415 port registers, mean arrival 543.7 ps, 3 beyond 30 ps, worst -43.1 ps at u_tiles/g_macro\[0\].macro_we$_SDFF_PP0_
+
+The repair after the tree met setup (0.0 ps) and left hold at -29.4 ps on a
+CCP RAM address pin, with 59 hold buffers. The two passes on global-route
+parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Global route before
+     - SPEF read
+     - After repair
+     - Hold buffers
+   * - 1
+     - -71.5 ps, hold -18.7 ps
+     - -59.7 ps
+     - -5.3 ps, hold +6.4 ps
+     - 6
+   * - 2
+     - -116.5 ps, hold -21.0 ps
+     - -107.7 ps
+     - -2.0 ps, hold +6.9 ps
+     - 4
+
+Unlike A0, B0's second pass started from a worse global route than the
+first, so the first pass's repairs routed worse than they were timed; which
+nets moved was not looked at. The flow's global route and the detailed route
+of B0 have not run: the router needs the whole machine for about two hours,
+and the session ended first.
