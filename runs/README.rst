@@ -896,3 +896,13 @@ that figure.
      - \-
      - \-
      - ``mends.rst``
+   * - so-a0-18
+     - 8b24c17
+     - Full sign-off run of A0 on drt-a0-18: SIGNOFF FAIL, 24 checks pass; slack, electrical, port skew and one routing spacing miss
+     - -78.1 (SS)
+     - -4.75
+     - -3.0 (FF)
+     - \-
+     - 1
+     - 41,956
+     - ``mends.rst``

@@ -308,3 +308,52 @@ first, so the first pass's repairs routed worse than they were timed; which
 nets moved was not looked at. The flow's global route and the detailed route
 of B0 have not run: the router needs the whole machine for about two hours,
 and the session ended first.
+
+Run so-a0-18: full sign-off on drt-a0-18
+----------------------------------------
+
+``signoff run signoff/tq.toml -j 12 --record`` on the final database of
+drt-a0-18, 2 hours 10 minutes, with B0's placement and repairs beside it at
+low priority::
+
+    SIGNOFF FAIL tq-a0 (not signed off): 24 passed; failed: routing, clocks; open: slack, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - so-a0-16 (RTL before the mends)
+     - so-a0-18 (mended RTL)
+   * - setup at SS
+     - -93.6 ps, 525 endpoints, TNS -9.0 ns
+     - -78.1 ps, 166 endpoints, TNS -4.75 ns
+   * - hold at FF
+     - -7.9 ps, 37 endpoints
+     - -3.0 ps, 1 endpoint
+   * - slew at SS
+     - 153 pins, worst 0.557 ns
+     - 92 pins, worst 0.374 ns
+   * - clock slew at TT
+     - 61.6 ps on 4 pins
+     - passes
+   * - port skew at SS
+     - 95.8 ps, 70 of 414 port registers
+     - 86.0 ps, 7 of 415
+   * - routing
+     - 0 violations
+     - 1 M3 corner spacing
+   * - power on the workload
+     - 176.6 mW
+     - 175.9 mW
+
+drc, lvs, rtl, equiv, gatesim (20 of 20), crossings, ir, grid, macros,
+placement, parasitics, corners, sdc, constrained, exceptions, goals and the
+checks on the RTL pass. The worst setup path runs from
+``u_rdoq/applied_head[11]`` into the ``u_rdoq/u_response`` entries; it was
+not analysed in this session. The worst hold path is
+``u_tiles/write_data[55]`` into tile RAM 0. The port registers over the
+limit are ``u_config``'s ``sig_flat`` registers, which the port-clock step
+does not count. Sign-off's routing check found one M3 corner spacing
+(``net46800`` and ``u_row/u_core/_04156_`` at 161.379, 100.809 um) that the
+router's own count did not. The clock-slew row of the pending list matched
+nothing and was removed. Figures are in ``runs/signoff.csv``.
