@@ -398,6 +398,19 @@ source $::env(PROJECT_DIR)/flow/clock_repeat.tcl
 global_connect
 detailed_placement {*}$::env(TQ_DETAIL_PLACEMENT_ARGS)
 
+# Order the scan chains by clock branch (flow/scan_order.tcl), on the propagated clock
+# The order sets which registers begin and end each chain, and those registers are on the scan ports'
+# paths, so the order comes before the port-clock step below. Ordered after it, as up to commit e1df06a,
+# chains 10 and 11 began at u_config/sig_flat[75] and [193], whose gated branch the step had never seen:
+# sign-off read them 86 ps after the mean at SS (so-a0-18), where the step's own list of 419 registers
+# had ended within 30 ps.
+set_propagated_clock [all_clocks]
+if {[env_var_equals FROZEN_NETLIST 1]} {
+  puts "Scan order: skipped, the netlist is frozen with its chains"
+} else {
+  source $::env(PROJECT_DIR)/flow/scan_order.tcl
+}
+
 # Bring the port registers' clock arrival near the registers' mean, where sign-off holds it
 # (flow/port_clock.tcl). No cell is added; clock pins change nets.
 # The timer follows each connection as it is made, so a round is timed again by new estimates alone.
@@ -417,13 +430,6 @@ close $sdc_file
 file delete $sdc_check
 if {[regexp -all {create_clock } $sdc_text] != 1 || [regexp -all {set_input_delay } $sdc_text] < 100} {
   error "post_cts: the constraints did not survive the port-clock step"
-}
-
-# Order the scan chains by clock branch (flow/scan_order.tcl)
-if {[env_var_equals FROZEN_NETLIST 1]} {
-  puts "Scan order: skipped, the netlist is frozen with its chains"
-} else {
-  source $::env(PROJECT_DIR)/flow/scan_order.tcl
 }
 
 # Repair runs in a session of its own (flow/cts_repair.tcl)
