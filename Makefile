@@ -116,6 +116,8 @@ route: cts
 # kept copy. eco-stage and finish-stage run the same steps from the saved databases alone, without the
 # stock flow's checks of the earlier stages.
 ROUTED = $(RESULTS)/5_2_route.odb
+# 1: the ECO takes the wires off every net and routes the whole block again from guides (flow/eco.tcl)
+ECO_REROUTE_ALL ?= 0
 ROUTED_DRT = $(RESULTS)/5_2_route_drt.odb
 
 eco: route
@@ -127,7 +129,7 @@ eco-stage:
 	ECO_INPUT=5_2_route_drt.odb ECO_SPEF=5_2_route_drt.spef \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract
 	ECO_INPUT=5_2_route_drt.odb ECO_SPEF=5_2_route_drt.spef \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	  ECO_REROUTE_ALL=$(ECO_REROUTE_ALL) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
 	@test -f $(RESULTS)/5_2_eco_placed.odb || { echo "eco: $(RESULTS)/5_2_eco_placed.odb was not written"; exit 1; }
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route
 	@test -f $(RESULTS)/5_2_eco.odb || { echo "eco: $(RESULTS)/5_2_eco.odb was not written"; exit 1; }

@@ -137,6 +137,23 @@ puts "eco: wires of $destroyed more nets destroyed"
 # Route the changed nets globally
 global_route -end_incremental
 
+# With ECO_REROUTE_ALL = 1, take the wires off every net, so that the router starts afresh from the
+# guides: the new guides of the changed nets and the flow's guides of the rest. The routing session of
+# eco-a0-16b, which kept the other wires, took 3 hours 17 minutes and left 1,790 violations, where a
+# whole route of A0 from guides takes about 1 hour 25 minutes with none (drt-a0-18).
+if {[env_var_equals ECO_REROUTE_ALL 1]} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  puts "eco: wires of all $cleared remaining routed nets destroyed, to route again from guides"
+}
+
 # Check that each net without wires has guides
 set unrouted 0
 set unguided {}
