@@ -352,8 +352,73 @@ checks on the RTL pass. The worst setup path runs from
 ``u_rdoq/applied_head[11]`` into the ``u_rdoq/u_response`` entries; it was
 not analysed in this session. The worst hold path is
 ``u_tiles/write_data[55]`` into tile RAM 0. The port registers over the
-limit are ``u_config``'s ``sig_flat`` registers, which the port-clock step
-does not count. Sign-off's routing check found one M3 corner spacing
+limit are the first registers of scan chains 10 and 11, ``u_config``'s
+``sig_flat[75]`` and ``[193]`` (see the next section). Sign-off's routing check found one M3 corner spacing
 (``net46800`` and ``u_row/u_core/_04156_`` at 161.379, 100.809 um) that the
 router's own count did not. The clock-slew row of the pending list matched
 nothing and was removed. Figures are in ``runs/signoff.csv``.
+
+Reading so-a0-18's misses
+-------------------------
+
+Setup. The worst path (-78.1 ps at SS) launches at
+``u_rdoq/applied_head[11]``, clocked at 0.582 ns on leaf
+``clkbuf_leaf_161_clk_regs``, and is captured at
+``u_rdoq/u_response/entry[7][3]``, clocked at 0.489 ns on leaf
+``clkbuf_leaf_205_clk_regs``: 92.5 ps of skew against the path, of which
+the common clock path gives back 45.6 ps. The data path (0.977 ns) is the
+read of ``u_config``'s rate tables with an address from ``u_rdoq``: from
+the register through the table decode (``u_config/_14296_``, an OR4) into
+the 77-load buffer ``u_config/place39278``, whose far pin at
+``u_config/_15854_`` arrives 175 ps after it, then the read's AND-OR tree
+(``_15855_`` to ``_15947_``) and back into ``u_rdoq``. No change was made
+for it.
+
+Port skew. A probe session on the repaired tree database of A0
+(``4_cts.odb``) with placement parasitics listed, by the port-clock step's
+own procedure, 415 port registers, among them ``u_config/sig_flat[75]``
+and ``[193]``, and read ``sig_flat[193]``'s clock at 761 ps, behind
+``u_config``'s ``sig_clk`` gate. The port-clock step in the tree stage had
+counted 419 registers and ended within 30 ps; the step that orders the
+scan chains ran after it and made other registers the chains' first and
+last ones. In so-a0-18 all 240 ``sig_flat`` registers are clocked 82 to
+88 ps after the mean at SS, and chains 10 and 11 begin at two of them.
+``flow/post_cts.tcl`` now orders the chains before the port-clock step
+(commit ``e4d4da1``); no tree has been built with it. B0 is unaffected:
+its netlist keeps A0's chains, and its tree stage skips the scan order.
+
+Run drt-b0-4: B0's global and detailed route
+--------------------------------------------
+
+``make route VARIANT=b0 NUM_CORES=14`` on grt-repair-b0-4, with nothing
+else beside it. The flow's global route needed 6 extra iterations and ended
+with no overflow (2,530,264 um, M2 at 63.5%, M3 at 47.9%)::
+
+    grt_report: setup -71.3 ps, hold -2.5 ps, 2 slew and 0 capacitance violations
+
+The detailed router ran its whole schedule in one session, 1 hour 24
+minutes with a peak of 47.7 GB (``make route-table``)::
+
+    Iteration  Kind             Violations    Elapsed        CPU  Memory (MB)    Peak (MB)
+    0          optimization          67310   00:23:49   04:16:09     43819.82     47739.68
+    1          optimization           7533   00:39:23   05:45:18     37341.13     47739.68
+    2          optimization           4381   00:12:45   02:23:42     33765.60     47739.68
+    3          optimization             60   00:04:32   00:49:43     34350.98     47739.68
+    4          guides tiles              6   00:00:15   00:00:59     34379.89     47739.68
+    5          guides tiles              6   00:00:06   00:00:09     34388.21     47739.68
+    6          stubborn tiles            0   00:00:39   00:07:28     34395.56     47739.68
+    total                                0   01:21:40   13:23:39     34395.77     47739.68
+
+``make finish-stage VARIANT=b0 NUM_CORES=4`` (fill, final report, GDS
+merge) took 12 minutes. No ECO ran on B0. On the final database:
+
+- floorplan and scan check (``make check CHECK_STAGE=final``): 20 of 20,
+  utilization 55.3% (42,528 um² of cells in 76,846 um² free, limit
+  55 ± 2), SLVT 20.5% of 303,754 cells, 16 chains of 2,195 to 2,196 flops;
+- ``make pins`` against drt-a0-18's final database: 15 of 15, the same
+  309 ports at the same places, no cell beyond 21,267 buffers and
+  inverters added, 700,809 pins on the same logical nets;
+- scan shift of the final netlist: 16 of 16 chains; its self-test fails
+  chain 5 alone.
+
+``doc/b0_final.png`` is drawn from this database.
