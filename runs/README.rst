@@ -906,3 +906,23 @@ that figure.
      - 1
      - 41,956
      - ``mends.rst``
+   * - drt-b0-4
+     - 8b24c17
+     - B0 flow global route (0 overflow after 6 extra iterations, 2,530,264 um, setup -71.3 ps) and detailed route from grt-repair-b0-4, 1 h 24 min on 14 threads, 47.7 GB; final check 20/20, pins 15/15, scan shift 16/16
+     - -71.3 (global route)
+     - \-
+     - -2.5 (global route)
+     - 0
+     - 0
+     - 42,528
+     - ``mends.rst``
+   * - eco-a0-18
+     - 00ac931
+     - post-route ECO on drt-a0-18 without the port-clock step, whole block routed again from guides (2 h 33 min on 8 threads), OpenROAD extraction of the result
+     - -55.9 (extracted)
+     - \-
+     - +7.8 (extracted)
+     - \-
+     - 0
+     - \-
+     - ``mends.rst``

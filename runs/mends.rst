@@ -422,3 +422,46 @@ merge) took 12 minutes. No ECO ran on B0. On the final database:
   chain 5 alone.
 
 ``doc/b0_final.png`` is drawn from this database.
+
+Run eco-a0-18: post-route ECO on drt-a0-18, routed again from guides
+--------------------------------------------------------------------
+
+``make eco-stage VARIANT=a0 ECO_REROUTE_ALL=1 NUM_CORES=8`` on the routed
+database of drt-a0-18 (commit ``00ac931``). The first attempt stopped in
+the repair session: the port-clock step, run on the routed timing, found
+19 port registers beyond 30 ps (worst ``u_config/sig_flat[193]`` at +89.7
+ps) and moved four gates' clock pins, and the next command,
+``repair_design``, stopped with ``EST-0104 inconsistent parasitics state``.
+The step had not run in an ECO before. The second attempt ran with the
+step left out (``ECO_PORT_CLOCK=0``), so the port skew is untouched.
+
+The repair session, on OpenROAD's extraction of the routed database at SS
+and FF, buffered 21 nets for slew, repaired the 166 setup endpoints (18
+buffers, 18 cells resized) and put in 194 hold buffers; 242 cells were
+added, resized or moved, and every other cell was held in place. It then
+took the wires off all 299,342 routed nets, and every one of the 299,857
+nets had guides. The routing session routed the whole block from those
+guides on 8 threads, with B0's sign-off run beside it for most of the time
+(up to 49 GB in swap): 2 hours 33 minutes, peak 46.1 GB, no violation::
+
+    Iteration  Kind             Violations    Elapsed        CPU  Memory (MB)    Peak (MB)
+    0          optimization          65054   01:00:45   04:40:38     34139.20     40180.50
+    1          optimization           6880   01:01:57   05:08:38     13128.03     46117.07
+    2          optimization           4213   00:22:10   02:11:00     25140.13     46117.07
+    3          optimization            138   00:06:55   00:48:10     24920.25     46117.07
+    4          optimization              1   00:00:40   00:02:41     24945.22     46117.07
+    5          guides tiles              1   00:00:02   00:00:02     24954.90     46117.07
+    6          stubborn tiles            0   00:00:11   00:01:13     24960.20     46117.07
+    total                                0   02:32:50   12:52:32     24962.93     46117.07
+
+The stage's gate (``scripts/eco_gate.py``) on OpenROAD's extraction before
+and after::
+
+    eco_gate: the routing session left 0 violations
+    eco_gate: 5_2_route_drt.odb: setup -78.1 ps, hold -7.9 ps, 100 slew and 0 capacitance violations
+    eco_gate: 5_2_eco.odb: setup -55.9 ps, hold 7.8 ps, 95 slew and 0 capacitance violations
+    eco_gate: PASS, no slack or limit is worse than before the ECO
+
+So the repair's setup gain of 79.8 ps on estimates kept 22.2 ps once
+routed, hold closed, and the slew misses fell by five only. The result
+took the place of the routed database (``5_2_route.odb``).
