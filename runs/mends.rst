@@ -465,3 +465,9 @@ and after::
 So the repair's setup gain of 79.8 ps on estimates kept 22.2 ps once
 routed, hold closed, and the slew misses fell by five only. The result
 took the place of the routed database (``5_2_route.odb``).
+
+``make finish-stage VARIANT=a0 NUM_CORES=4`` on the result took 16
+minutes. On the new final database the floorplan and scan check passes 20
+of 20 (utilization 48.6%, 42,296 um² of cells; SLVT 20.6% of 300,860
+cells), and the scan shift passes all 16 chains, its self-test failing
+chain 5 alone. ``doc/a0_final.png`` is drawn from this database.
