@@ -471,3 +471,34 @@ minutes. On the new final database the floorplan and scan check passes 20
 of 20 (utilization 48.6%, 42,296 um² of cells; SLVT 20.6% of 300,860
 cells), and the scan shift passes all 16 chains, its self-test failing
 chain 5 alone. ``doc/a0_final.png`` is drawn from this database.
+
+Run so-a0-19t: sign-off's timing group on eco-a0-18
+---------------------------------------------------
+
+``signoff run signoff/tq.toml --only timing -j 6`` on the final database of
+eco-a0-18, beside B0's full sign-off run. It extracts afresh and times both
+modes at every corner; it is not a sign-off run, and drc, lvs, routing and
+the rest were not run on this database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - so-a0-18 (drt-a0-18, full run)
+     - so-a0-19t (eco-a0-18, timing group)
+   * - setup at SS
+     - -78.1 ps, 166 endpoints, TNS -4.75 ns
+     - -55.9 ps, 127 endpoints, TNS -3.03 ns
+   * - hold
+     - -3.0 ps at FF, 1 endpoint
+     - passes at every corner
+   * - slew
+     - 92 pins at SS, 56 at TT, 62 at FF, worst 0.374 ns
+     - 73 at SS, 72 at TT, 93 at FF, worst 0.414 ns at FF
+
+The worst setup path now runs from ``u_transpose/next_layout`` into the
+``u_transpose/skid`` registers. The worst slew pins hang on
+``u_transpose/net35226``, one BUFx24 driving 99 loads. Sign-off's setup
+figure equals OpenROAD's extraction in the ECO's gate (-55.9 ps). The
+pending hold row matched nothing and was removed; the setup and slew rows
+carry the new figures.
