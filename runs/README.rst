@@ -926,3 +926,23 @@ that figure.
      - 0
      - \-
      - ``mends.rst``
+   * - so-a0-19t
+     - 00ac931
+     - sign-off's timing group alone on eco-a0-18 (``--only timing``): setup and slew miss, hold passes, port skew 82.4 ps at SS; drc, lvs and routing not run
+     - -55.9 (SS)
+     - -3.03
+     - +7.8
+     - \-
+     - \-
+     - \-
+     - ``mends.rst``
+   * - so-b0-4
+     - 8b24c17 layout, 00ac931 configuration
+     - Full sign-off run of B0 on drt-b0-4: SIGNOFF FAIL, 26 checks pass; slack, electrical and clock slew miss, routing and drc pass
+     - -112.1 (SS)
+     - -10.11
+     - -14.2 (FF)
+     - \-
+     - 0
+     - 42,230
+     - ``mends.rst``

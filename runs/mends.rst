@@ -502,3 +502,63 @@ The worst setup path now runs from ``u_transpose/next_layout`` into the
 figure equals OpenROAD's extraction in the ECO's gate (-55.9 ps). The
 pending hold row matched nothing and was removed; the setup and slew rows
 carry the new figures.
+
+Run so-b0-4: full sign-off on drt-b0-4
+--------------------------------------
+
+``signoff run signoff/tq_b0.toml -j 10 --record`` on the final database of
+drt-b0-4 (RTL of ``8b24c17``), 2 hours 10 minutes, beside the routing
+session of eco-a0-18 for its first 45 minutes. A first attempt at
+``-j 8``, started with the ECO's router, was killed by the kernel for
+memory after 84 minutes (the router then held about 46 GB and the sign-off
+run's own process 24 GB, with 49 GB in swap), and left no result; a second
+swap file of 16 GB was added before the ECO's router reached its peak. The
+second attempt::
+
+    SIGNOFF FAIL tq-b0 (not signed off): 26 passed; failed: clocks; open: slack, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - so-b0-3 (RTL before the mends)
+     - so-b0-4 (mended RTL)
+   * - setup at SS
+     - -77.8 ps, 258 endpoints, TNS -3.9 ns
+     - -112.1 ps, 411 endpoints, TNS -10.11 ns
+   * - hold
+     - -34.3 ps at SS, -13.0 ps at FF (39)
+     - -4.9 ps at SS (104), -10.8 ps at TT (1), -14.2 ps at FF (6)
+   * - slew
+     - 138 pins at SS, 100 at TT, 165 at FF, worst 0.525 ns
+     - 78 pins at SS, none at TT or FF, worst 0.406 ns
+   * - clock slew at TT
+     - passes
+     - 142.2 ps against 60 on 2 pins
+   * - port skew
+     - 74.1 ps at SS on 1 of 414
+     - passes (47.1 ps)
+   * - routing, drc, lvs
+     - pass
+     - pass (0 router violations, no judged marker)
+   * - power on the workload
+     - \-
+     - 175.3 mW
+   * - static IR drop
+     - \-
+     - 1.83%
+
+frozen (ports, logic and pin order against A0), equiv, rtl, gatesim (20 of
+20), crossings, power, ir, grid, macros, placement, parasitics, corners,
+sdc, constrained, exceptions, goals and the checks on the RTL pass.
+
+The worst setup path lies inside ``u_rdoq``'s gated branch: from
+``u_rdoq/j_error_zero[4]``, clocked at 0.572 ns behind a clock repeater
+(``clkrep_5241165``), through the trellis's carry chain (0.983 ns) into
+``u_rdoq/k_dist_zero[17]``, clocked at 0.458 ns on a sibling leaf. The two
+clock pins over the slew limit are ``u_ingress/pin_valid_raw`` and
+``u_ingress/res_ready``, which the port-clock step moved from their leaf
+onto ``net53882``, a net above the leaves whose nearest sink lay 13 to 21
+um away: the step judges the arrival it gains, not the slew of the wire it
+adds. The pending row for port skew matched nothing and was removed; a row
+for the clock slew was added. Figures are in ``runs/signoff.csv``.
