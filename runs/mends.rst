@@ -562,3 +562,12 @@ onto ``net53882``, a net above the leaves whose nearest sink lay 13 to 21
 um away: the step judges the arrival it gains, not the slew of the wire it
 adds. The pending row for port skew matched nothing and was removed; a row
 for the clock slew was added. Figures are in ``runs/signoff.csv``.
+
+Views of eco-a0-18 and drt-b0-4
+-------------------------------
+
+``make views-variant VARIANT=a0`` and ``VARIANT=b0`` (``NUM_CORES=4``,
+side by side) wrote GDS, LEF abstract, netlist, SDC of each mode, and SPEF
+and Liberty model at SS and FF, each corner in a session of its own, in
+about 10 minutes each. ``scripts/spef_log_check.sh`` passed both sessions
+of both outlines (every SPEF name found).
