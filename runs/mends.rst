@@ -433,7 +433,13 @@ the repair session: the port-clock step, run on the routed timing, found
 ps) and moved four gates' clock pins, and the next command,
 ``repair_design``, stopped with ``EST-0104 inconsistent parasitics state``.
 The step had not run in an ECO before. The second attempt ran with the
-step left out (``ECO_PORT_CLOCK=0``), so the port skew is untouched.
+step left out (``ECO_PORT_CLOCK=0``), so the port skew is untouched. A
+probe session on the same database and SPEF repeated the stop: after the
+step had moved the clock pins of seven nets by odb edits, ``repair_design``
+stopped with ``EST-0104`` twice, while in the second attempt, with no edit
+before it, it ran. ``estimate_parasitics`` takes no list of nets here
+(``STA-0562``), so the moved nets could not be estimated alone; the stop is
+not mended.
 
 The repair session, on OpenROAD's extraction of the routed database at SS
 and FF, buffered 21 nets for slew, repaired the 166 setup endpoints (18
