@@ -428,13 +428,14 @@ Full rate therefore needs each transform unit's rY to arrive ahead of its
 chroma: the first rY beat of a transform unit is needed in the cycle in which
 its Cb block's first beat is offered, and each later rY beat ``b`` in the
 cycle in which chroma beat ``b`` is offered. A stream that is later is slowed
-by ``res_ready`` and never corrupted. With residual beats offered at full rate
-and ``lvl_ready`` low only while the reconstruction block holds an rY block
-that has not been taken whole, ``rec_ready`` stays low for at most three block
-times of a 32x32 block with an rY beat offered: 1,536 cycles at two lanes and
-768 at four. The reconstruction block must be able to hold one luma block of
-rY, and it may hold ``lvl_ready`` low on the levels of the next luma block
-while it does.
+by ``res_ready`` and never corrupted. With residual beats offered at full rate,
+each rY block offered no earlier than the cycle after the last level beat of
+its luma block has left, and ``lvl_ready`` low only while the reconstruction
+block holds an rY block that has not been taken whole, ``rec_ready`` stays low
+for at most three block times of a 32x32 block with an rY beat offered: 1,536
+cycles at two lanes and 768 at four. The reconstruction block must be able to
+hold one luma block of rY, and it may hold ``lvl_ready`` low on the levels of
+the next luma block while it does.
 
 Ordering and rate
 -----------------
