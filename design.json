@@ -53,6 +53,7 @@
       "+test=reset_mid +seed=5",
       "+test=reset_min +seed=6",
       "+test=ahead +seed=7",
+      "+test=ahead_between +seed=10",
       "+test=ahead_limit +seed=8",
       "+test=rules +seed=9"
     ]

@@ -405,13 +405,17 @@ transform units with CCP off. Counting from reset, the j-th Cb block and the
 j-th Cr block belong to the transform unit of the j-th luma block. Dropped
 packets are not counted. Within a transform unit the Cb block comes before the
 Cr block, and a Cb or Cr block with CCP on comes after the Cr block of every
-earlier transform unit. At most three luma blocks can be sent ahead of the Cr
-block of the oldest transform unit that has not passed the CCP unit, since the
-pipeline behind the CCP unit can carry no more while a reconstruction block
-that holds one rY block waits at ``rec_ready``. Of a fourth luma block at most
-seven beats are taken, and the rest waits at ``res_ready`` until that Cr block
-arrives, so a stream that holds back the Cr block behind more luma blocks
-stops the input for good. A Cb or Cr block whose luma block has not been sent
+earlier transform unit. At most two luma blocks can be sent ahead of the Cr
+block of the oldest transform unit that has not passed the CCP unit: a luma
+block is taken only once the Cr block of the transform unit two before it has
+been taken. A reconstruction block that holds one rY block can keep the levels
+of a luma block waiting until the rY block before it has been taken, and that
+rY block is written only behind the apply read of the Cr block before that, so
+the limit keeps every packet that a stream sends ahead of the waiting luma
+block, configuration packets and Cb blocks with CCP off among them, out of the
+way of that read. Of a third luma block at most seven beats are taken, and the
+rest waits at ``res_ready`` until that Cr block arrives, so a stream that holds
+back the Cr block behind more luma blocks stops the input for good. A Cb or Cr block whose luma block has not been sent
 is outside this specification. A chroma block whose size differs from its rY
 block is allowed: it is processed with a weight of 0 and does not wait for rY.
 
@@ -430,12 +434,15 @@ its Cb block's first beat is offered, and each later rY beat ``b`` in the
 cycle in which chroma beat ``b`` is offered. A stream that is later is slowed
 by ``res_ready`` and never corrupted. With residual beats offered at full rate,
 each rY block offered no earlier than the cycle after the last level beat of
-its luma block has left, and ``lvl_ready`` low only while the reconstruction
-block holds an rY block that has not been taken whole, ``rec_ready`` stays low
-for at most three block times of a 32x32 block with an rY beat offered: 1,536
-cycles at two lanes and 768 at four. The reconstruction block must be able to
-hold one luma block of rY, and it may hold ``lvl_ready`` low on the levels of
-the next luma block while it does.
+its luma block has left, ``lvl_ready`` low only while the reconstruction block
+holds an rY block that has not been taken whole, and no configuration packet
+between a luma block and the Cr block of the transform unit before it,
+``rec_ready`` stays low for at most two block times of a 32x32 block with an
+rY beat offered: 1,024 cycles at two lanes and 512 at four. Configuration
+packets sent there delay that Cr block and lengthen the wait by more than a
+cycle each. The reconstruction block must be able to hold one luma block of
+rY, and it may hold ``lvl_ready`` low on the levels of the next luma block
+while it does.
 
 Ordering and rate
 -----------------

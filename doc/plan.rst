@@ -122,13 +122,16 @@ about 330 cycles from Y1's last level to its first rY beat. The first
 transform unit after a reset has only one block time, so Cb0 waits for rY0
 once.
 
-The block takes at most three luma blocks ahead of the Cr block of the oldest
-open transform unit, and holds a fourth at ``res_ready``. rY of a luma block is
+The block takes at most two luma blocks ahead of the Cr block of the oldest
+open transform unit, and holds a third at ``res_ready``. rY of a luma block is
 written only behind the apply read of the previous unit's Cr block, and a
 reconstruction block that holds one rY block keeps the next luma block's
-levels waiting until then. Every block between those levels and that Cr block
-must therefore fit in the row stage, transpose and column stage, and with
-four luma blocks ahead at 32x32 they do not.
+levels waiting until then. With two luma blocks ahead, that next luma block is
+taken only after that Cr block, so nothing that the stream sends before it
+lies between the waiting levels and the apply read that frees them: not the
+configuration packets, of which a stream may send any number, nor the Cb block
+of a later transform unit with CCP off. The schedule above sends two luma
+blocks ahead, so the limit costs no rate.
 
 Numbers
 -------
@@ -437,7 +440,9 @@ At two lanes and commit 071d8b7 the bench catches 29 and 20 of them. The
 draw on the mended RTL of commit 8b24c17 left two survivors among the 30:
 the transpose write clock below, and one bit of the rY word that the weight
 search reads stuck at 0, which the single-bit weight blocks of the
-``rules`` run now catch. The table lists the survivors that no test shows. They were studied
+``rules`` run now catch. On the RTL with the limit of two luma blocks ahead
+the bench catches 29 of 30 and 20 of 20, and the survivor is again the
+transpose write clock. The table lists the survivors that no test shows. They were studied
 by reading the RTL and by directed runs, not by a formal proof:
 
 .. list-table::

@@ -413,7 +413,7 @@ def sizes():
 
 
 # Luma blocks sent ahead of the oldest open Cr block, the specification's limit
-LUMA_AHEAD = 3
+LUMA_AHEAD = model.LUMA_AHEAD
 
 
 def luma_ahead(stream, units, ccp_pattern, segment=0, drain=False):
@@ -568,16 +568,15 @@ def dense():
     rng = stream.rng
     stream.configure([(0, 2), (0, 40), (6, 2), (0, 0)], random_tables(rng))
 
-    # Send full-scale luma, transform skip and a checkerboard
+    # Send full-scale luma, transform skip and a checkerboard, with full-scale chroma, weight 8 among them,
+    # the luma blocks no further ahead than the limit
     stream.block(0, full_scale(rng, 32))
     weight_luma, weight_chroma = weight_eight_sample(rng)
     stream.block(0, full_scale(rng, 32), luma=weight_luma, transform=2)
     peak_luma, peak_chroma = peak_pattern(rng)
-    stream.block(0, checkerboard(32, SAMPLE_HIGH), luma=peak_luma)
-
-    # Send full-scale chroma, weight 8 among them
     stream.block(1, full_scale(rng, 32), quantizer_set=1)
     stream.block(2, full_scale(rng, 32), ccp=1, quantizer_set=2)
+    stream.block(0, checkerboard(32, SAMPLE_HIGH), luma=peak_luma)
     stream.block(1, weight_chroma, ccp=1)
     stream.block(2, full_scale(rng, 32), transform=2)
     stream.block(1, peak_chroma, ccp=1, quantizer_set=3)
@@ -712,6 +711,72 @@ def ahead():
     units_ahead(stream, [32, 4, 4, 32, 4, 4, 32, 8, 8, 32], LUMA_AHEAD, [1] * 10)
     sizes = [int(size) for size in rng.choice([4, 8, 16, 32], 24, p=[0.3, 0.3, 0.2, 0.2])]
     units_ahead(stream, sizes, LUMA_AHEAD, [int(bit) for bit in rng.integers(0, 2, 24) | (np.arange(24) % 4 != 3)])
+
+    # Send the Cb blocks of the units at the limit ahead of their Cr blocks, CCP off but on the first
+    for size in (32, 32, 16):
+        first = len(stream.luma)
+        for _ in range(LUMA_AHEAD):
+            stream.block(0, smooth(rng, size, 16000, 1200))
+        for component in (1, 2):
+            for unit in range(LUMA_AHEAD):
+                alpha = int(rng.choice(model.ALPHAS[1:]))
+                luma = stream.luma[first + unit]
+                ccp = int(component == 2 or unit == 0)
+                stream.block(component, chroma_like(rng, luma, alpha, 4000, 1200), ccp=ccp)
+    return emit(stream)
+
+
+def ahead_between():
+    """Luma blocks at the limit, with configuration packets or a later unit's Cb block with CCP off before the Cr
+    block that frees them."""
+    stream = Stream("ahead_between", 83)
+    rng = stream.rng
+    stream.configure([(64, 600), (58, 400), (70, 900), (52, 250)], random_tables(rng))
+
+    def chroma(luma, component, ccp):
+        alpha = int(rng.choice(model.ALPHAS[1:]))
+        stream.block(component, chroma_like(rng, luma, alpha, 4000, 1200), ccp=ccp)
+
+    def between(kind, count):
+        for index in range(count):
+            if kind == "read":
+                stream.read(0x000)
+            else:
+                stream.write(0x100 + index % 8, int(rng.integers(0, 1024)))
+
+    # LUMA_AHEAD luma blocks, 300 reads or rate-table writes, then the chroma of those units, at each size
+    for size in (8, 16, 32):
+        for kind in ("read", "write"):
+            first = len(stream.luma)
+            for _ in range(LUMA_AHEAD):
+                stream.block(0, smooth(rng, size, 16000, 1200))
+            between(kind, 300)
+            for unit in range(LUMA_AHEAD):
+                for component in (1, 2):
+                    chroma(stream.luma[first + unit], component, 1)
+
+    # The same in steady state: every luma block at the limit, with reads before the Cb block that follows it
+    sizes = [8, 32, 16, 32, 8, 8, 32]
+    first = len(stream.luma)
+    for unit, size in enumerate(sizes):
+        if unit >= LUMA_AHEAD:
+            for component in (1, 2):
+                chroma(stream.luma[first + unit - LUMA_AHEAD], component, 1)
+        stream.block(0, smooth(rng, size, 16000, 1200))
+        between("read", 40)
+    for unit in range(len(sizes) - LUMA_AHEAD, len(sizes)):
+        for component in (1, 2):
+            chroma(stream.luma[first + unit], component, 1)
+
+    # LUMA_AHEAD luma blocks, then every Cb block of those units, CCP off but on the first, before their Cr blocks
+    for size in (32, 16, 8):
+        first = len(stream.luma)
+        for _ in range(LUMA_AHEAD):
+            stream.block(0, smooth(rng, size, 16000, 1200))
+        for unit in range(LUMA_AHEAD):
+            chroma(stream.luma[first + unit], 1, int(unit == 0))
+        for unit in range(LUMA_AHEAD):
+            chroma(stream.luma[first + unit], 2, 1)
     return emit(stream)
 
 
@@ -817,8 +882,14 @@ def reset_second():
 def main():
     os.makedirs(CASE_DIR, exist_ok=True)
     start = time.time()
-    for case in (workload, sizes, config, dense, malformed, reset_first, reset_second, ahead, ahead_limit, rules):
-        case()
+    for case in (workload, sizes, config, dense, malformed, reset_first, reset_second, ahead, ahead_between,
+                 ahead_limit, rules):
+        reference = case()
+        # Only ahead_limit sends a luma block beyond the limit, the one after LUMA_AHEAD blocks
+        held = [LUMA_AHEAD] if case is ahead_limit else []
+        if reference.held_luma[:1] != held:
+            raise ValueError("%s: luma blocks beyond the limit %s, expected %s" % (case.__name__,
+                                                                                   reference.held_luma, held))
     print("generated in %.1f s" % (time.time() - start))
 
 

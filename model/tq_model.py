@@ -462,8 +462,18 @@ def process_block(block, tables, luma_residual):
 
 # Residual stream
 
+# A luma block is taken only once the Cr block of the transform unit LUMA_AHEAD before it has been taken:
+# at most two luma blocks ahead of the Cr block of the oldest transform unit that has not passed the CCP unit.
+LUMA_AHEAD = 2
+
+
 class Model:
-    """Runs one stream from reset: residual beats in, output beats and block records out."""
+    """Runs one stream from reset: residual beats in, output beats and block records out.
+
+    A luma block sent beyond the limit of luma blocks ahead is noted in held_luma (its index among the luma
+    blocks): the block stops at res_ready there, and the outputs after that point are the stream's only if
+    the Cr block that it waits for comes ahead of it, which such a stream does not do.
+    """
 
     def __init__(self, luma_blocks):
         self.luma_blocks = luma_blocks
@@ -472,6 +482,7 @@ class Model:
         self.blocks = []
         self.luma_sizes = []
         self.chroma_counts = [0, 0, 0]
+        self.held_luma = []
         self.open = None
 
     def run(self, beats):
@@ -507,6 +518,8 @@ class Model:
         block = Block(header, index, qp, lam)
         if header.component == 0:
             block.luma_index = len(self.luma_sizes)
+            if block.luma_index - self.chroma_counts[2] >= LUMA_AHEAD:
+                self.held_luma.append(block.luma_index)
             self.luma_sizes.append(header.log2_size)
         else:
             block.luma_index = self.chroma_counts[header.component]

@@ -32,7 +32,7 @@ module tq_ccp #(
   localparam SAD_WORDS = 4;
   localparam RECORD_DEPTH = 8;
   localparam SIZE_DEPTH = 16;
-  localparam LUMA_AHEAD = 3;
+  localparam LUMA_AHEAD = 2;
   localparam OUT_DEPTH = 4;
 
   function [7:0] block_words;
@@ -406,9 +406,10 @@ module tq_ccp #(
   wire [5:0] size_fill = luma_count - size_tail;
   wire       size_room = size_fill[5] | (size_fill < SIZE_DEPTH);
 
-  // Hold a luma block that would run further ahead of the oldest open Cr block than the pipeline can carry
-  // Luma levels can wait at the port for an rY block that is written only behind that Cr block's apply read,
-  // so the row stage, transpose and column stage must have room for every block between them.
+  // Take a luma block only once the Cr block of the transform unit two before it has been taken
+  // The levels of luma block j can wait at the port until rY of block j - 1 has been taken, and that rY is
+  // written only behind the apply read of Cr block j - 2. Taken after that Cr block, block j and whatever the
+  // stream sends before it are behind that read in the pipeline and cannot stand in its way.
   wire [5:0] ahead_fill = luma_count - cr_count;
   wire       ahead_room = ahead_fill[5] | (ahead_fill < LUMA_AHEAD);
 

@@ -20,6 +20,7 @@ module tq_tb;
   localparam int CYCLE_LIMIT = 300000;
   localparam int TAIL_CYCLES = 200;
   localparam int HELD_BEATS = 7;
+  localparam int LUMA_AHEAD = 2;
   localparam int HELD_QUIET = 3000;
 
   // Clock and reset
@@ -306,7 +307,7 @@ module tq_tb;
         residual_gap_percent = 0;
         rec_gap_percent = 0;
         stall_percent = 0;
-        rec_wait_limit = 3 * 1024 / lanes;
+        rec_wait_limit = LUMA_AHEAD * 1024 / lanes;
       end
       "sizes", "config", "dense", "malformed": ;
       "ahead": begin
@@ -314,13 +315,19 @@ module tq_tb;
         rec_gap_percent = 0;
         stall_percent = 0;
         hold_one_ry = 1'b1;
-        rec_wait_limit = 3 * 1024 / lanes;
+        rec_wait_limit = LUMA_AHEAD * 1024 / lanes;
+      end
+      "ahead_between": begin
+        residual_gap_percent = 0;
+        rec_gap_percent = 0;
+        stall_percent = 0;
+        hold_one_ry = 1'b1;
       end
       "ahead_limit": begin
         residual_gap_percent = 0;
         rec_gap_percent = 0;
         stall_percent = 0;
-        held_block = 3;
+        held_block = LUMA_AHEAD;
       end
       "rules": ;
       "reset_mid": begin
