@@ -118,17 +118,28 @@ route: cts
 ROUTED = $(RESULTS)/5_2_route.odb
 # 1: the ECO takes the wires off every net and routes the whole block again from guides (flow/eco.tcl)
 ECO_REROUTE_ALL ?= 0
+# 1: the ECO first makes the functional edits of the luma-ahead limit (see eco-func), so that its repair
+# times the new logic, and the result must hold the new limit
+ECO_FUNC ?= 0
+ECO_FUNC_EDITS = $(RESULTS)/5_2_eco_func_edits.tcl
 ROUTED_DRT = $(RESULTS)/5_2_route_drt.odb
+# The ECO's input, in the results folder: the router's own database unless a later routed one is named
+ECO_SOURCE ?= 5_2_route_drt.odb
 
 eco: route
 	$(MAKE) --no-print-directory eco-stage
 
 eco-stage:
 	@test -f $(ROUTED_DRT) || cp $(ROUTED) $(ROUTED_DRT)
-	rm -f $(RESULTS)/5_2_eco_placed.odb $(RESULTS)/5_2_eco.odb
-	ECO_INPUT=5_2_route_drt.odb ECO_SPEF=5_2_route_drt.spef \
+	rm -f $(RESULTS)/5_2_eco_placed.odb $(RESULTS)/5_2_eco.odb $(ECO_FUNC_EDITS)
+	if [ "$(ECO_FUNC)" = 1 ]; then \
+	  SOURCE_ODB=$(RESULTS)/$(ECO_SOURCE) TARGET_NETLIST=$(RESULTS)/5_2_eco_in.v \
+	    $(OPENROAD) -no_splash -exit -threads 1 scripts/write_netlist.tcl && \
+	  python3 scripts/eco_luma_ahead.py --netlist $(RESULTS)/5_2_eco_in.v --tcl $(ECO_FUNC_EDITS); \
+	fi
+	ECO_INPUT=$(ECO_SOURCE) ECO_SPEF=$(ECO_SOURCE:.odb=.spef) \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract
-	ECO_INPUT=5_2_route_drt.odb ECO_SPEF=5_2_route_drt.spef \
+	ECO_INPUT=$(ECO_SOURCE) ECO_SPEF=$(ECO_SOURCE:.odb=.spef) ECO_FUNC_EDITS=$(if $(filter 1,$(ECO_FUNC)),$(ECO_FUNC_EDITS)) \
 	  ECO_REROUTE_ALL=$(ECO_REROUTE_ALL) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
 	@test -f $(RESULTS)/5_2_eco_placed.odb || { echo "eco: $(RESULTS)/5_2_eco_placed.odb was not written"; exit 1; }
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route
@@ -137,6 +148,44 @@ eco-stage:
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_check
 	scripts/spef_log_check.sh $(LOGS)/5_2_eco_extract.log $(LOGS)/5_2_eco.log $(LOGS)/5_2_eco_check.log
 	python3 scripts/eco_gate.py $(LOGS)/5_2_eco_extract.log $(LOGS)/5_2_eco_check.log $(LOGS)/5_2_eco_route.log
+	if [ "$(ECO_FUNC)" = 1 ]; then \
+	  SOURCE_ODB=$(RESULTS)/5_2_eco.odb TARGET_NETLIST=$(RESULTS)/5_2_eco_out.v \
+	    $(OPENROAD) -no_splash -exit -threads 1 scripts/write_netlist.tcl && \
+	  python3 scripts/eco_luma_ahead.py --netlist $(RESULTS)/5_2_eco_out.v --check; \
+	fi
+	cp $(RESULTS)/5_2_eco.odb $(ROUTED)
+
+# Functional ECO of the luma-ahead limit of tq_ccp (three to two) on the routed database
+# The stage keeps its input as 5_2_route_func_in.odb and restarts from it. scripts/eco_luma_ahead.py finds
+# the nets by their function and writes the edits, flow/eco_func.tcl makes them and routes the changed nets
+# globally, flow/eco_route.tcl routes them with every other wire kept, the gate compares the extracted
+# timing with the input's, and the script checks the limit on the netlist of the result before
+# 5_2_eco.odb takes the place of 5_2_route.odb. The input's extraction runs beside the edits.
+FUNC_INPUT = $(RESULTS)/5_2_route_func_in.odb
+
+.PHONY: eco-func
+eco-func:
+	@test -f $(FUNC_INPUT) || { test -f $(ROUTED) && cp $(ROUTED) $(FUNC_INPUT); } || { echo "eco-func: no routed database"; exit 1; }
+	rm -f $(RESULTS)/5_2_eco_placed.odb $(RESULTS)/5_2_eco.odb $(RESULTS)/5_2_func_edits.tcl
+	SOURCE_ODB=$(FUNC_INPUT) TARGET_NETLIST=$(RESULTS)/5_2_func_in.v \
+	  $(OPENROAD) -no_splash -exit -threads 1 scripts/write_netlist.tcl
+	python3 scripts/eco_luma_ahead.py --netlist $(RESULTS)/5_2_func_in.v --tcl $(RESULTS)/5_2_func_edits.tcl
+	ECO_INPUT=5_2_route_func_in.odb ECO_SPEF=5_2_route_func_in.spef \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_func_extract & extract=$$!; \
+	ECO_INPUT=5_2_route_func_in.odb ECO_FUNC_EDITS=$(RESULTS)/5_2_func_edits.tcl \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_func.tcl RUN_LOG_NAME_STEM=5_2_func; edits=$$?; \
+	wait $$extract; status=$$?; \
+	test $$edits -eq 0 -a $$status -eq 0 || { echo "eco-func: edits $$edits, extraction $$status"; exit 1; }
+	@test -f $(RESULTS)/5_2_eco_placed.odb || { echo "eco-func: $(RESULTS)/5_2_eco_placed.odb was not written"; exit 1; }
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_func_route
+	@test -f $(RESULTS)/5_2_eco.odb || { echo "eco-func: $(RESULTS)/5_2_eco.odb was not written"; exit 1; }
+	ECO_INPUT=5_2_eco.odb ECO_SPEF=5_2_eco.spef \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_func_check
+	scripts/spef_log_check.sh $(LOGS)/5_2_func_extract.log $(LOGS)/5_2_func_check.log
+	python3 scripts/eco_gate.py $(LOGS)/5_2_func_extract.log $(LOGS)/5_2_func_check.log $(LOGS)/5_2_func_route.log
+	SOURCE_ODB=$(RESULTS)/5_2_eco.odb TARGET_NETLIST=$(RESULTS)/5_2_func_out.v \
+	  $(OPENROAD) -no_splash -exit -threads 1 scripts/write_netlist.tcl
+	python3 scripts/eco_luma_ahead.py --netlist $(RESULTS)/5_2_func_out.v --check
 	cp $(RESULTS)/5_2_eco.odb $(ROUTED)
 
 finish: eco

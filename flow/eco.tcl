@@ -66,6 +66,17 @@ set ::hold_fix_skip_placement 1
 source $::env(PROJECT_DIR)/flow/hold_fix.tcl
 eco_report "repaired, new cells on estimates"
 
+# With ECO_FUNC_EDITS, make the functional edits that scripts/eco_luma_ahead.py wrote
+# (flow/eco_func_edits.tcl) after the repair: made ahead of it, on the routed parasitics, they stopped
+# repair_design with EST-0104 (inconsistent parasitics state), as the port-clock step's edits do. The
+# repair therefore does not time the one new cell; the extraction after routing does, and the gate judges
+# it. The new cell is legalized with the repaired ones, and the nets whose pins changed lose their wires.
+set func_nets {}
+if {[env_var_exists_and_non_empty ECO_FUNC_EDITS]} {
+  source $::env(PROJECT_DIR)/flow/eco_func_edits.tcl
+  lassign [tq_eco_func_apply $::env(ECO_FUNC_EDITS)] func_inst func_location func_nets
+}
+
 # Sort the cells into new or moved, swapped in place and untouched
 # A swap to another threshold voltage of the same width keeps the pins exactly, so those cells stay put
 # in legalization. The router still takes their nets again (1,312 nets in eco-a0-14c, some routed at
@@ -119,6 +130,13 @@ foreach inst $changed {
       odb::dbWire_destroy $wire
       incr destroyed
     }
+  }
+}
+foreach net $func_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
   }
 }
 foreach name $port_clock_nets {
