@@ -10,8 +10,24 @@ proc tq_eco_func_name {name} {
   return [string trimleft $name "\\"]
 }
 
+# A flat database's names may have their slashes escaped for the session (flow/spef_names.tcl)
+proc tq_eco_func_find {block kind name} {
+  set plain [tq_eco_func_name $name]
+  foreach candidate [list $plain [string map {/ "\\/"} $plain]] {
+    if {$kind eq "inst"} {
+      set object [$block findInst $candidate]
+    } else {
+      set object [$block findNet $candidate]
+    }
+    if {$object ne "NULL"} {
+      return $object
+    }
+  }
+  return "NULL"
+}
+
 proc tq_eco_func_net {block name} {
-  set net [$block findNet [tq_eco_func_name $name]]
+  set net [tq_eco_func_find $block net $name]
   if {$net eq "NULL"} {
     error "eco_func: net $name not found"
   }
@@ -21,7 +37,7 @@ proc tq_eco_func_net {block name} {
 proc tq_eco_func_apply {edits} {
   source $edits
   set block [ord::get_db_block]
-  set anchor [$block findInst [tq_eco_func_name $eco_func_anchor]]
+  set anchor [tq_eco_func_find $block inst $eco_func_anchor]
   if {$anchor eq "NULL"} {
     error "eco_func: cell $eco_func_anchor not found"
   }
@@ -35,7 +51,7 @@ proc tq_eco_func_apply {edits} {
 
   # Remove the cells that fed only the target net, then their nets
   foreach name $eco_func_remove {
-    set inst [$block findInst [tq_eco_func_name $name]]
+    set inst [tq_eco_func_find $block inst $name]
     if {$inst eq "NULL"} {
       error "eco_func: cell $name not found"
     }

@@ -6,7 +6,9 @@ Four defects of the frozen RTL were mended in one change (commit
 synthesis, and B0 is to be built from A0's new final netlist. Each defect
 shows at the ports with a stream that the specification allowed. The
 testbench runs that show them are in commit ``fe7e731`` and the
-specification's new rules in commit ``3eea29a``.
+specification's new rules in commit ``3eea29a``. A second change (commit
+``b3889fc``) lowered the limit of luma blocks ahead from three to two, as an
+ECO on the routed databases; see the last part, Two luma blocks ahead.
 
 Defects and mends
 -----------------
@@ -577,3 +579,100 @@ side by side) wrote GDS, LEF abstract, netlist, SDC of each mode, and SPEF
 and Liberty model at SS and FF, each corner in a session of its own, in
 about 10 minutes each. ``scripts/spef_log_check.sh`` passed both sessions
 of both outlines (every SPEF name found).
+
+Two luma blocks ahead
+=====================
+
+Defect and mend
+---------------
+
+With three luma blocks ahead of the oldest open Cr block, the levels of the
+third luma block could wait at the port for the rY block of the second,
+which is written only behind the apply read of the first unit's Cr block,
+while the stream placed configuration packets, or the Cb blocks of later
+units with CCP off, between the third luma block and that Cr block. The
+pipeline behind the CCP unit then had to carry all of them, and the stream
+stopped on every port. ``tq_ccp`` now takes a luma block only once the Cr
+block of the unit two before it has been taken (``LUMA_AHEAD = 2``, commit
+``b3889fc``), so everything that the stream sends before it lies behind that
+Cr block's apply read. The model states the same limit, and the generator
+fails unless only ``ahead_limit`` sends a luma block beyond it.
+
+Testbench runs
+--------------
+
+``ahead_between`` (new) sends luma blocks at the limit, then 300
+configuration reads or 300 rate-table writes, then the chroma of those
+units, at 8x8, 16x16 and 32x32; then a steady stream with 40 reads after
+every luma block; then units whose Cb blocks, CCP off but the first, come
+before their Cr blocks. It runs against the reconstruction model of
+``ahead``, which holds one rY block. ``ahead`` now also sends units whose Cb
+blocks come before their Cr blocks, ``ahead_limit`` sends three luma blocks
+ahead and expects the third held after at most seven beats, and ``dense``
+sends its third luma block after the first unit's chroma (the same blocks
+and levels).
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL and cases
+     - ``ahead_between``, LANES = 2
+     - Every run, LANES = 2 and 4
+   * - RTL of ``82c4261`` (three ahead), cases generated at the limit of three
+     - watchdog: no transfer for 10,000 cycles at cycle 10,629
+     - not run
+   * - RTL of ``b3889fc`` (two ahead), cases at the limit of two
+     - pass
+     - 11 of 11 pass at both lane counts (``scripts/bench_lanes.sh``)
+
+The longest wait of an rY beat at ``rec_ready`` on the RTL of ``b3889fc``
+(cycles with ``rec_valid`` high and ``rec_ready`` low):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream
+     - LANES = 2
+     - LANES = 4
+   * - ``workload``
+     - 426
+     - 222
+   * - ``ahead``
+     - 778
+     - 267
+   * - ``ahead_between`` (300 configuration packets between a luma block and
+       the Cr block of the unit before it)
+     - 1,645
+     - 1,136
+
+The bench checks two block times of a 32x32 block (1,024 and 512 cycles),
+the specification's bound, on ``workload`` and ``ahead``. The bound rests on
+these runs and on the order of blocks that the limit allows, not on a proof.
+Probes of 32x32 units with N reads before the chroma (not committed) gave
+266, 1,016, 1,170, 1,645 and 3,304 cycles at two lanes for N = 0, 34, 100,
+300 and 1,000 (about 2.4 cycles a read beyond 100), and 1,544 and 2,944 with
+300 and 1,000 rate-table writes; the specification therefore bounds the wait
+only without such packets and says that they lengthen it.
+
+Sign-off's lock, design, bench (14 items), mutants (29 of 30 and 20 of 20,
+the transpose write clock survives as before) and coverage (99.88% of lines,
+99.07% of branches) pass on ``b3889fc``, and so do the four-state reset
+simulation and its self-test. Block time (512 and 256 cycles) and the luma
+and chroma latencies (873 and 507 cycles) are as before.
+
+Run func-a0-20: the edits alone, other wires kept
+-------------------------------------------------
+
+``make eco-func VARIANT=a0 NUM_CORES=8`` on eco-a0-18's routed database
+(commit ``e09b4dd`` holds the files). ``scripts/eco_luma_ahead.py`` found
+ahead_room (``u_ccp/_15875_``, an AO21) among the 72 nets that depend on the
+count registers alone, and planned one XOR2x2 for its A2 net and the removal
+of two cells; the edits, legalization (the new cell in the old driver's
+place) and the global route of five nets passed. The router, keeping every
+other wire, stopped once on DRT-1231 at an untouched scan pin
+(``u_col/gather[1106]/SE``), destroyed that net's wires and routed again (1
+hour 9 minutes, 47.7 GB peak), and ended with five violations beside the
+new cell (two shorts and three end-of-line keep-outs on M2 and M3 between
+``net32926``, ``u_ccp/_34666_``, ``u_ccp/net46508`` and ``net46506``), which
+it kept through its last 40 iterations. The gate stopped the stage, and the
+database was set aside.
