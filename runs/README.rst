@@ -946,3 +946,23 @@ that figure.
      - 0
      - 42,230
      - ``mends.rst``
+   * - func-a0-20
+     - e09b4dd
+     - functional ECO of the limit of two luma blocks ahead on eco-a0-18 (``make eco-func``), other wires kept: 5 router violations beside the new cell after two rounds (DRT-1231 once); stopped by the gate, set aside
+     - -55.9 (extracted)
+     - \-
+     - +7.8 (extracted)
+     - \-
+     - 5
+     - \-
+     - ``mends.rst``
+   * - eco-a0-21
+     - e09b4dd
+     - the same edits after a timing repair on eco-a0-18, whole block routed again from guides (1 h 11 min on 14 threads, 47.8 GB); final check 20/20 (48.7%, SLVT 20.6%), scan shift 16/16
+     - -48.8 (extracted)
+     - \-
+     - +9.6 (extracted)
+     - \-
+     - 0
+     - 42,302
+     - ``mends.rst``

@@ -676,3 +676,36 @@ new cell (two shorts and three end-of-line keep-outs on M2 and M3 between
 ``net32926``, ``u_ccp/_34666_``, ``u_ccp/net46508`` and ``net46506``), which
 it kept through its last 40 iterations. The gate stopped the stage, and the
 database was set aside.
+
+Run eco-a0-21: the edits with a timing repair, routed again from guides
+-----------------------------------------------------------------------
+
+``make eco-stage VARIANT=a0 ECO_FUNC=1 ECO_REROUTE_ALL=1
+ECO_SOURCE=5_2_route_func_in.odb NUM_CORES=14`` with ``ECO_PORT_CLOCK=0``,
+on eco-a0-18's database (files of commit ``e09b4dd``). Its first attempt
+made the edits ahead of the repair, and repair_design stopped with
+``EST-0104`` (inconsistent parasitics state), as it does after the
+port-clock step's edits on routed parasitics; the edits now follow the
+repair. The extraction of that attempt (``5_2_eco_extract.log``, setup
+-55.9 ps, hold +7.8 ps, 95 slew pins) served the second, whose remaining
+steps were run as ``make -n`` printed them: the repair, the routing, the
+extraction of the result, ``scripts/spef_log_check.sh``,
+``scripts/eco_gate.py`` and ``eco_luma_ahead.py --check``.
+
+The repair inserted 7 buffers, resized 9 cells and added 57 hold buffers
+(setup +2.4 ps and hold +10.0 ps on its estimates); with the edits, 70
+cells were new, resized or moved. The router took every wire off and routed
+the block from guides in 1 hour 11 minutes on 14 threads (47.8 GB peak):
+65,318 violations after iteration 0, 4,162 after iteration 2, 90 after
+iteration 3, one through iteration 17 and the next, and none at the end::
+
+    eco_gate: 5_2_route_func_in.odb: setup -55.9 ps, hold 7.8 ps, 95 slew and 0 capacitance violations
+    eco_gate: 5_2_eco.odb: setup -48.8 ps, hold 9.6 ps, 92 slew and 0 capacitance violations
+    eco_gate: PASS, no slack or limit is worse than before the ECO
+    eco_luma_ahead: PASS, \u_ccp/_15875_ holds the limit of two and feeds [('u_ccp/_64721_', 'B1')]
+
+The worst setup path is again ``u_transpose/next_layout`` into
+``u_transpose/skid[127]``. ``make finish-stage`` wrote the final database
+and GDS. On it the floorplan and scan check passes 20 of 20 (utilization
+48.7%, SLVT 20.6% of 300,924 cells, 16 chains of 2,195 to 2,196 flops) and
+the scan shift passes all 16 chains, its self-test failing chain 5 alone.
