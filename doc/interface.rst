@@ -415,9 +415,10 @@ the limit keeps every packet that a stream sends ahead of the waiting luma
 block, configuration packets and Cb blocks with CCP off among them, out of the
 way of that read. Of a third luma block at most seven beats are taken, and the
 rest waits at ``res_ready`` until that Cr block arrives, so a stream that holds
-back the Cr block behind more luma blocks stops the input for good. A Cb or Cr block whose luma block has not been sent
-is outside this specification. A chroma block whose size differs from its rY
-block is allowed: it is processed with a weight of 0 and does not wait for rY.
+back the Cr block behind more luma blocks stops the input for good. A Cb or Cr
+block whose luma block has not been sent is outside this specification. A
+chroma block whose size differs from its rY block is allowed: it is processed
+with a weight of 0 and does not wait for rY.
 
 rY of a transform unit is held until its Cr block has passed the CCP unit,
 with CCP on or off. The next rY block is then written beat by beat behind the
