@@ -436,12 +436,12 @@ cycle in which chroma beat ``b`` is offered. A stream that is later is slowed
 by ``res_ready`` and never corrupted. With residual beats offered at full rate,
 each rY block offered no earlier than the cycle after the last level beat of
 its luma block has left, ``lvl_ready`` low only while the reconstruction block
-holds an rY block that has not been taken whole, and no configuration packet
-between a luma block and the Cr block of the transform unit before it,
-``rec_ready`` stays low for at most two block times of a 32x32 block with an
-rY beat offered: 1,024 cycles at two lanes and 512 at four. Configuration
-packets sent there delay that Cr block and lengthen the wait by more than a
-cycle each. The reconstruction block must be able to hold one luma block of
+holds an rY block that has not been taken whole, and no configuration packet,
+dropped packet or dropped beat between a luma block and the Cr block of the
+transform unit before it, ``rec_ready`` stays low for at most two block times
+of a 32x32 block with an rY beat offered: 1,024 cycles at two lanes and 512 at
+four. Such packets and beats delay that Cr block and can lengthen the wait.
+The reconstruction block must be able to hold one luma block of
 rY, and it may hold ``lvl_ready`` low on the levels of the next luma block
 while it does.
 
