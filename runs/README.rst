@@ -966,3 +966,23 @@ that figure.
      - 0
      - 42,302
      - ``mends.rst``
+   * - so-a0-21
+     - e09b4dd layout, 48c6af2 configuration
+     - Full sign-off run of A0 on eco-a0-21: SIGNOFF FAIL, 24 checks pass; slack, electrical and port skew open, routing failed only on a stale pending row (removed)
+     - -48.8 (SS)
+     - -2.33
+     - +9.6
+     - \-
+     - 0
+     - 41,981
+     - ``mends.rst``
+   * - eco-b0-5
+     - 48c6af2
+     - B0 with the limit of two: the edits after a timing repair on drt-b0-4, whole block routed again from guides (2 h 58 min on 8 threads, 42.1 GB); final check 20/20 (55.4%, SLVT 20.5%), scan shift 16/16; pins 14/15 against eco-a0-21 (four swapped pins)
+     - -73.8 (extracted)
+     - \-
+     - +8.2 (extracted)
+     - \-
+     - 0
+     - 42,581
+     - ``mends.rst``

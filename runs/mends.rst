@@ -709,3 +709,80 @@ The worst setup path is again ``u_transpose/next_layout`` into
 and GDS. On it the floorplan and scan check passes 20 of 20 (utilization
 48.7%, SLVT 20.6% of 300,924 cells, 16 chains of 2,195 to 2,196 flops) and
 the scan shift passes all 16 chains, its self-test failing chain 5 alone.
+
+Run so-a0-21: full sign-off of eco-a0-21
+----------------------------------------
+
+``signoff run signoff/tq.toml -j 7 --record --out build/so-a0-21`` on
+eco-a0-21's final database, beside B0's router (2 hours 51 minutes). The
+result is SIGNOFF FAIL with 24 checks passing, among them equiv (the
+ECO'd netlist against the synthesis of the RTL of ``b3889fc``), gatesim
+(22 of 22), drc, lvs, ir, power (175.9 mW) and the checks on the RTL.
+routing failed only on the pending row of an M3 corner spacing that no
+longer matched a miss, and the row is removed. Three checks stay open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - so-a0-18 (drt-a0-18)
+     - so-a0-21 (eco-a0-21)
+   * - Setup at SS
+     - -78.1 ps, 166 endpoints
+     - -48.8 ps, 68 endpoints, TNS -2.33 ns
+   * - Hold
+     - -3.0 ps at FF
+     - met at every corner
+   * - Slew pins over the limit at SS
+     - 100
+     - 70 (62 at TT, 89 at FF)
+   * - Port skew at SS
+     - 86.0 ps
+     - 83.5 ps, 7 of 415 port registers
+
+63 of the 68 failing endpoints start at ``u_transpose/next_layout`` and end
+at ``u_transpose/skid`` or ``u_transpose/head``. Each runs through
+``u_transpose/net35226``, a BUFx24 (``place35243``) that drives 98 loads
+spread over 33 by 14 um, routed mostly on M2 and M3 (about 160 um), whose
+farthest loads see 0.22 ns from the buffer's output at SS::
+
+    98   77.9677    0.0233    0.0470    1.2774 v u_transpose/place35243/Y (BUFx24_ASAP7_75t_L)
+     1    1.3755    0.0365    0.2337    1.5111 v u_transpose/_16669_/Y (OR4x1_ASAP7_75t_R)
+
+The same net carries 62 of the slew pins. The ECO's repair had not seen
+it: ``repair_design`` estimates every net again from placement, so it found
+3 slew violations where the routed parasitics held 95, and its estimates
+put the path at +2.4 ps.
+
+Run eco-b0-5: B0 with the limit of two
+--------------------------------------
+
+``make eco-stage VARIANT=b0 ECO_FUNC=1 ECO_REROUTE_ALL=1 NUM_CORES=8`` with
+``ECO_PORT_CLOCK=0`` on drt-b0-4's database (files of commit ``48c6af2``,
+which finds the escaped names of B0's flat database). The edits were those
+of A0 (``u_ccp/_15875_`` found among 68 nets, one XOR2x2 in place of two
+cells). The repair inserted 20 buffers for 17 slew violations and 62 for
+setup, resized 153 cells and added 577 hold buffers, 714 cells new,
+resized or moved in all. The router routed the block again from guides in
+2 hours 58 minutes on 8 threads beside so-a0-21 (42.1 GB peak), with 95
+violations after iteration 3, 8 after iteration 4 and none at the end::
+
+    eco_gate: 5_2_route_drt.odb: setup -112.1 ps, hold -14.2 ps, 78 slew and 0 capacitance violations
+    eco_gate: 5_2_eco.odb: setup -73.8 ps, hold 8.2 ps, 16 slew and 0 capacitance violations
+    eco_gate: PASS, no slack or limit is worse than before the ECO
+    eco_luma_ahead: PASS, \u_ccp/_15875_ holds the limit of two and feeds [('u_ccp/_64721_', 'B1')]
+
+The worst path is still the trellis carry chain of ``u_rdoq``
+(``j_error_zero[0]`` into ``k_dist_zero[17]``). ``make finish-stage`` wrote
+the final database and GDS. On it the floorplan and scan check passes 20
+of 20 (utilization 55.4%, SLVT 20.5% of 304,409 cells) and the scan shift
+passes all 16 chains (2,195 to 2,196 flops), its self-test failing chain 5
+alone. ``doc/b0_final.png`` is drawn from this database.
+
+``make pins`` against eco-a0-21 passes 14 of 15 items. It fails pin
+connections on four pins of two cells in ``u_transpose`` (B and C of
+``_17014_``, A1 and A2 of ``_17052_``), whose nets are exchanged between
+the outlines. B0 was built from drt-a0-18's netlist, and A0's repairs in
+eco-a0-18 and eco-a0-21 each swapped the pins of two cells
+(``RSZ-0043``), inputs in which the cells' functions are symmetric. The
+comparison did not yet know such swaps.
