@@ -121,6 +121,9 @@ ECO_REROUTE_ALL ?= 0
 # 1: the ECO first makes the functional edits of the luma-ahead limit (see eco-func), so that its repair
 # times the new logic, and the result must hold the new limit
 ECO_FUNC ?= 0
+# 1: the ECO splits the long nets that the routed timing finds slow into groups of nearby loads, each
+# behind a new buffer (flow/eco_split.tcl)
+ECO_SPLIT ?= 0
 ECO_FUNC_EDITS = $(RESULTS)/5_2_eco_func_edits.tcl
 ROUTED_DRT = $(RESULTS)/5_2_route_drt.odb
 # The ECO's input, in the results folder: the router's own database unless a later routed one is named
@@ -140,7 +143,7 @@ eco-stage:
 	ECO_INPUT=$(ECO_SOURCE) ECO_SPEF=$(ECO_SOURCE:.odb=.spef) \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract
 	ECO_INPUT=$(ECO_SOURCE) ECO_SPEF=$(ECO_SOURCE:.odb=.spef) ECO_FUNC_EDITS=$(if $(filter 1,$(ECO_FUNC)),$(ECO_FUNC_EDITS)) \
-	  ECO_REROUTE_ALL=$(ECO_REROUTE_ALL) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	  ECO_REROUTE_ALL=$(ECO_REROUTE_ALL) ECO_SPLIT=$(ECO_SPLIT) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
 	@test -f $(RESULTS)/5_2_eco_placed.odb || { echo "eco: $(RESULTS)/5_2_eco_placed.odb was not written"; exit 1; }
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route
 	@test -f $(RESULTS)/5_2_eco.odb || { echo "eco: $(RESULTS)/5_2_eco.odb was not written"; exit 1; }
@@ -332,7 +335,7 @@ PINS_A0_ODB ?= $(BUILD)/flow/results/asap7/tq/a0/6_final.odb
 PINS_B0_ODB ?= $(BUILD)/flow/results/asap7/tq/b0/6_final.odb
 PINS_DIR = $(BUILD)/pins
 
-.PHONY: pins pins-selftest pins-selftest-source pins-west-selftest pins-east-selftest
+.PHONY: pins pins-selftest pins-selftest-source pins-west-selftest pins-east-selftest pins-swap-selftest
 
 # The databases are not prerequisites, so that a missing one fails each item of the comparison
 pins:
@@ -342,11 +345,13 @@ pins:
 
 # Compare a database with copies of itself, one with res_data[0] one M4 track north and one with
 # rec_data[0] and rec_data[1] swapped. The source must pass every item against itself, and each copy
-# must fail on its own item alone (west pins, east pin order).
+# must fail on its own item alone (west pins, east pin order). Two more copies exchange the nets of two
+# inputs of one cell: the copy with symmetric inputs must pass with the swap reported, the other must
+# fail on the pin connections alone.
 PINS_SELFTEST_ODB ?= $(PLACED)
 PINS_SELFTEST_DIR = $(BUILD)/selftest/pins
 
-pins-selftest: pins-west-selftest pins-east-selftest
+pins-selftest: pins-west-selftest pins-east-selftest pins-swap-selftest
 
 pins-selftest-source: $(PINS_SELFTEST_ODB)
 	@rm -rf $(PINS_SELFTEST_DIR) && mkdir -p $(PINS_SELFTEST_DIR)
@@ -387,6 +392,37 @@ pins-east-selftest: pins-selftest-source
 	  echo "pins-east-selftest: PASS, the comparison rejected rec_data[0] and rec_data[1] swapped and nothing else"; \
 	else \
 	  echo "pins-east-selftest: FAIL, expected the east pin order alone to fail, got: $${failed:-no failure}"; exit 1; \
+	fi
+
+pins-swap-selftest: pins-selftest-source
+	SOURCE_ODB=$(PINS_SELFTEST_ODB) TARGET_ODB=$(PINS_SELFTEST_DIR)/swap_symmetric.odb SWAP_INPUTS=symmetric \
+	  $(OPENROAD) -no_splash -exit -threads 1 scripts/swap_cell_pins.tcl
+	SOURCE_ODB=$(PINS_SELFTEST_ODB) TARGET_ODB=$(PINS_SELFTEST_DIR)/swap_asymmetric.odb SWAP_INPUTS=asymmetric \
+	  $(OPENROAD) -no_splash -exit -threads 1 scripts/swap_cell_pins.tcl
+	@echo "pins-swap-selftest: comparing the source with the copy with swapped symmetric inputs"; \
+	status=0; \
+	$(OPENROAD) -python -no_splash -exit scripts/compare_pins.py --a0 $(PINS_SELFTEST_ODB) \
+	  --b0 $(PINS_SELFTEST_DIR)/swap_symmetric.odb --report $(PINS_SELFTEST_DIR)/swap_symmetric.txt \
+	  > $(PINS_SELFTEST_DIR)/swap_symmetric.log 2>&1 || status=$$?; \
+	cat $(PINS_SELFTEST_DIR)/swap_symmetric.log; \
+	failed=$$(grep -o "^FAIL [^:]*" $(PINS_SELFTEST_DIR)/swap_symmetric.log | sed "s/^FAIL //" | paste -sd, -); \
+	if [ $$status -eq 0 ] && [ -z "$$failed" ] && \
+	  grep -q "^PASS pin connections: .* 2 pins on 1 cell swapped on symmetric inputs$$" $(PINS_SELFTEST_DIR)/swap_symmetric.log; then \
+	  echo "pins-swap-selftest: PASS, the comparison accepted two swapped symmetric inputs and reported them"; \
+	else \
+	  echo "pins-swap-selftest: FAIL, expected every item to pass with 2 pins on 1 cell swapped on symmetric inputs, got: $${failed:-no failure}"; exit 1; \
+	fi
+	@echo "pins-swap-selftest: comparing the source with the copy with swapped asymmetric inputs"; \
+	status=0; \
+	$(OPENROAD) -python -no_splash -exit scripts/compare_pins.py --a0 $(PINS_SELFTEST_ODB) \
+	  --b0 $(PINS_SELFTEST_DIR)/swap_asymmetric.odb --report $(PINS_SELFTEST_DIR)/swap_asymmetric.txt \
+	  > $(PINS_SELFTEST_DIR)/swap_asymmetric.log 2>&1 || status=$$?; \
+	cat $(PINS_SELFTEST_DIR)/swap_asymmetric.log; \
+	failed=$$(grep -o "^FAIL [^:]*" $(PINS_SELFTEST_DIR)/swap_asymmetric.log | sed "s/^FAIL //" | paste -sd, -); \
+	if [ $$status -ne 0 ] && [ "$$failed" = "pin connections" ]; then \
+	  echo "pins-swap-selftest: PASS, the comparison rejected two swapped asymmetric inputs and nothing else"; \
+	else \
+	  echo "pins-swap-selftest: FAIL, expected the pin connections alone to fail, got: $${failed:-no failure}"; exit 1; \
 	fi
 
 # Views of each outline for the chip team, from its final database, in $(BUILD)/views/<variant>

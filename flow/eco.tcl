@@ -34,6 +34,14 @@ foreach corner $::env(CORNERS) {
 }
 eco_report "routed"
 
+# With ECO_SPLIT = 1, pick the long nets that the routed timing finds slow (flow/eco_split.tcl), while
+# the routed parasitics are still what timing reads
+set split_names {}
+if {[env_var_equals ECO_SPLIT 1]} {
+  source $::env(PROJECT_DIR)/flow/eco_split.tcl
+  set split_names [tq_eco_split_select $block]
+}
+
 # Record every cell's master and place before repair
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -75,6 +83,12 @@ set func_nets {}
 if {[env_var_exists_and_non_empty ECO_FUNC_EDITS]} {
   source $::env(PROJECT_DIR)/flow/eco_func_edits.tcl
   lassign [tq_eco_func_apply $::env(ECO_FUNC_EDITS)] func_inst func_location func_nets
+}
+
+# Split the picked nets after the repair, as the functional edits are made
+set split_nets {}
+if {[llength $split_names]} {
+  set split_nets [tq_eco_split_apply $block $split_names]
 }
 
 # Sort the cells into new or moved, swapped in place and untouched
@@ -132,7 +146,7 @@ foreach inst $changed {
     }
   }
 }
-foreach net $func_nets {
+foreach net [concat $func_nets $split_nets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
