@@ -2,6 +2,7 @@
 """Pin and netlist comparison of the A0 and B0 outlines."""
 
 import argparse
+import gzip
 import os
 import re
 import subprocess
@@ -26,6 +27,12 @@ FIRST = 3
 BUFFER = re.compile(r"^(BUF|HB\d)$")
 INVERTER = re.compile(r"^(INV|CKINVDC)$")
 TIE = {"TIEHI": 1, "TIELO": 0}
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
+# Truth tables grow as 2 to the number of inputs, and ASAP7 cells have at most six
+MAX_INPUTS = 12
+SEQUENTIAL = {"ff", "latch", "ff_bank", "latch_bank", "statetable"}
 
 
 class Report:
@@ -259,6 +266,309 @@ class Netlist:
         if origin[0] == "constant":
             return ("constant", origin[1] ^ parity), 0
         return origin, parity
+
+
+def liberty_files():
+    """The Liberty files that the flow reads, as the platform config names them for flow/config.mk."""
+    command = ["make", "-s", "--no-print-directory", "-f", os.path.join(ROOT, "flow", "config.mk"),
+               "-f", os.path.join(PLATFORM, "config.mk"), f"PROJECT_DIR={ROOT}", f"PLATFORM_DIR={PLATFORM}",
+               "--eval", "print-%: ; @echo '$($*)'", "print-LIB_FILES"]
+    result = subprocess.run(command, capture_output=True, text=True, cwd=ROOT)
+    if result.returncode != 0:
+        error = result.stderr.strip().splitlines() or [f"status {result.returncode}"]
+        raise RuntimeError(f"make could not read LIB_FILES from {PLATFORM}/config.mk: {error[-1]}")
+    paths = result.stdout.split()
+    if not paths:
+        raise RuntimeError(f"{PLATFORM}/config.mk names no Liberty files")
+    missing = [path for path in paths if not os.path.isfile(path)]
+    if missing:
+        raise RuntimeError(f"Liberty file {missing[0]} does not exist")
+    return paths
+
+
+class LibertyCell:
+    def __init__(self, name):
+        self.name = name
+        self.directions = {}
+        self.functions = {}
+        self.sequential = False
+        self.buses = False
+
+    @property
+    def inputs(self):
+        return sorted(pin for pin, direction in self.directions.items() if direction == "input")
+
+    @property
+    def outputs(self):
+        return sorted(pin for pin, direction in self.directions.items() if direction == "output")
+
+
+GROUP = re.compile(r"(\w+)\s*\(([^()]*)\)\s*\{")
+ATTRIBUTE = re.compile(r"(\w+)\s*:\s*(\"[^\"]*\"|[^;{}]*?)\s*;")
+QUOTED = re.compile(r"\"[^\"]*\"")
+
+
+def read_liberty(paths, wanted):
+    """Pin directions, output functions and state groups of the wanted cells."""
+    cells = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as stream:
+            groups = []
+            cell = None
+            comment = False
+            for line in stream:
+                if comment or "/*" in line:
+                    line, comment = uncomment(line, comment)
+                if "{" not in line and "}" not in line and (cell is None or ":" not in line):
+                    continue
+
+                # Groups opened on the line
+                group = GROUP.search(line)
+                if group:
+                    kind, name = group.group(1), group.group(2).strip().strip('"')
+                    groups.append((kind, name))
+                    if kind == "cell" and len(groups) == 2:
+                        cell = LibertyCell(name) if name in wanted and name not in cells else None
+                        if cell is not None:
+                            cells[name] = cell
+                    elif cell is not None and len(groups) == 3:
+                        cell.sequential |= kind in SEQUENTIAL
+                        cell.buses |= kind in ("bus", "bundle")
+
+                # Pin attributes directly in a pin group of a wanted cell
+                if cell is not None and len(groups) == 3 and groups[-1][0] == "pin":
+                    pin = groups[-1][1]
+                    for attribute in ATTRIBUTE.finditer(line):
+                        key, value = attribute.group(1), attribute.group(2).strip('"').strip()
+                        if key == "direction":
+                            cell.directions[pin] = value
+                        elif key == "function":
+                            cell.functions[pin] = value
+
+                # Groups closed on the line
+                for _ in range(QUOTED.sub("", line).count("}")):
+                    if not groups:
+                        raise ValueError(f"{path}: a brace closes no group")
+                    kind, _ = groups.pop()
+                    if kind == "cell" and len(groups) == 1:
+                        cell = None
+            if groups:
+                raise ValueError(f"{path}: {len(groups)} groups left open at the end")
+    return cells
+
+
+def uncomment(line, comment):
+    text = ""
+    while line:
+        if comment:
+            end = line.find("*/")
+            if end < 0:
+                return text, True
+            line = line[end + 2:]
+            comment = False
+        else:
+            start = line.find("/*")
+            if start < 0:
+                return text + line, False
+            text += line[:start]
+            line = line[start + 2:]
+            comment = True
+    return text, comment
+
+
+TOKEN = re.compile(r"\s*(?:([A-Za-z_][\w\[\]\.]*)|([01])\b|([!'*&|+^()]))")
+
+
+class Function:
+    """A Liberty boolean function, evaluated on whole truth tables held as integers."""
+
+    def __init__(self, text):
+        self.text = text
+        self.tokens = []
+        position = 0
+        while text[position:].strip():
+            match = TOKEN.match(text, position)
+            if not match:
+                raise ValueError(f"unexpected {text[position:].strip()[:8]!r} in {text!r}")
+            name, constant, operator = match.groups()
+            self.tokens.append(("name", name) if name else ("constant", int(constant)) if constant else
+                               (operator, operator))
+            position = match.end()
+        self.position = 0
+        self.tree = self.either()
+        if self.position != len(self.tokens):
+            raise ValueError(f"unexpected {self.tokens[self.position][1]!r} in {text!r}")
+
+    def peek(self):
+        return self.tokens[self.position][0] if self.position < len(self.tokens) else None
+
+    def take(self):
+        token = self.tokens[self.position]
+        self.position += 1
+        return token
+
+    def either(self):
+        node = self.both()
+        while self.peek() in ("+", "|"):
+            self.take()
+            node = ("or", node, self.both())
+        return node
+
+    def both(self):
+        node = self.exclusive()
+        while True:
+            if self.peek() in ("*", "&"):
+                self.take()
+            elif self.peek() not in ("name", "constant", "(", "!"):
+                return node
+            node = ("and", node, self.exclusive())
+
+    def exclusive(self):
+        node = self.inverse()
+        while self.peek() == "^":
+            self.take()
+            node = ("xor", node, self.inverse())
+        return node
+
+    def inverse(self):
+        if self.peek() == "!":
+            self.take()
+            node = ("not", self.inverse())
+        else:
+            node = self.operand()
+        while self.peek() == "'":
+            self.take()
+            node = ("not", node)
+        return node
+
+    def operand(self):
+        kind = self.peek()
+        if kind is None:
+            raise ValueError(f"{self.text!r} ends early")
+        kind, value = self.take()
+        if kind == "(":
+            node = self.either()
+            if self.peek() != ")":
+                raise ValueError(f"unbalanced parentheses in {self.text!r}")
+            self.take()
+            return node
+        if kind in ("name", "constant"):
+            return (kind, value)
+        raise ValueError(f"unexpected {value!r} in {self.text!r}")
+
+    def table(self, columns, full):
+        return self.evaluate(self.tree, columns, full)
+
+    def evaluate(self, node, columns, full):
+        kind = node[0]
+        if kind == "name":
+            if node[1] not in columns:
+                raise ValueError(f"{self.text!r} reads {node[1]}, which is not an input")
+            return columns[node[1]]
+        if kind == "constant":
+            return full if node[1] else 0
+        if kind == "not":
+            return full ^ self.evaluate(node[1], columns, full)
+        left = self.evaluate(node[1], columns, full)
+        right = self.evaluate(node[2], columns, full)
+        return left & right if kind == "and" else left | right if kind == "or" else left ^ right
+
+
+def truth_tables(cell, inputs, wiring):
+    """Each output of a cell over the truth table of the inputs, with input pin p reading column wiring[p]."""
+    rows = 1 << len(inputs)
+    full = (1 << rows) - 1
+    columns = {}
+    for index, pin in enumerate(inputs):
+        columns[pin] = sum(1 << row for row in range(rows) if row >> index & 1)
+    wired = {pin: columns[wiring.get(pin, pin)] for pin in inputs}
+    return {pin: Function(cell.functions[pin]).table(wired, full) for pin in cell.outputs}
+
+
+def swap_refusal(a0_cell, b0_cell, wiring):
+    """Why a cell's function does not allow B0's exchange of its inputs, or None where it does."""
+    for cell in (a0_cell, b0_cell):
+        if cell.sequential:
+            return f"{cell.name} is sequential"
+        if cell.buses:
+            return f"{cell.name} has bus pins"
+        if not cell.outputs:
+            return f"{cell.name} has no outputs in Liberty"
+        blank = [pin for pin in cell.outputs if pin not in cell.functions]
+        if blank:
+            return f"output {blank[0]} of {cell.name} has no function"
+    inputs = a0_cell.inputs
+    if b0_cell.inputs != inputs or b0_cell.outputs != a0_cell.outputs:
+        return f"{a0_cell.name} and {b0_cell.name} have other pins"
+    strange = sorted(pin for pin in wiring if pin not in inputs)
+    if strange:
+        return f"{strange[0]} is not an input of {a0_cell.name} in Liberty"
+    if len(inputs) > MAX_INPUTS:
+        return f"{a0_cell.name} has {len(inputs)} inputs, more than the {MAX_INPUTS} that are evaluated"
+    try:
+        before = truth_tables(a0_cell, inputs, {})
+        after = truth_tables(b0_cell, inputs, wiring)
+    except ValueError as error:
+        return f"function not evaluated: {error}"
+    changed = [pin for pin in before if before[pin] != after[pin]]
+    if changed:
+        return f"{changed[0]} = {a0_cell.functions[changed[0]]} changes"
+    return None
+
+
+def exchanges(changes):
+    """Each way of reading every differing pin's B0 source as the A0 source of another of them."""
+    pins = sorted(changes)
+
+    def extend(index, wiring):
+        if index == len(pins):
+            yield dict(wiring)
+            return
+        pin = pins[index]
+        for other in pins:
+            if other not in wiring.values() and changes[other][0] == changes[pin][1]:
+                wiring[pin] = other
+                yield from extend(index + 1, wiring)
+                del wiring[pin]
+
+    yield from extend(0, {})
+
+
+def judge_swaps(differing, a0_net, b0_net):
+    """Cells whose differing inputs exchanged their A0 sources, split into those the function allows and not."""
+    candidates = sorted(name for name, changes in differing.items()
+                        if len(changes) > 1 and Counter(a for a, _ in changes.values()) ==
+                        Counter(b for _, b in changes.values()))
+    if not candidates:
+        return {}, {}
+    masters = {net.cells[name].name for name in candidates for net in (a0_net, b0_net)}
+    try:
+        paths = liberty_files()
+        print(f"Reading the Liberty functions of {count(len(masters), 'master')} from "
+              f"{count(len(paths), 'file')}", flush=True)
+        cells = read_liberty(paths, masters)
+    except (OSError, RuntimeError, ValueError) as error:
+        return {}, {name: f"Liberty not read: {error}" for name in candidates}
+
+    swapped = {}
+    refused = {}
+    for name in candidates:
+        a0_master = a0_net.cells[name].name
+        b0_master = b0_net.cells[name].name
+        missing = [master for master in (a0_master, b0_master) if master not in cells]
+        if missing:
+            refused[name] = f"no Liberty cell {missing[0]}"
+            continue
+        reason = None
+        for wiring in exchanges(differing[name]):
+            reason = swap_refusal(cells[a0_master], cells[b0_master], wiring)
+            if reason is None:
+                swapped[name] = wiring
+                break
+        if name not in swapped:
+            refused[name] = reason or "no exchange of the A0 sources found"
+    return swapped, refused
 
 
 def describe(source):
@@ -500,6 +810,7 @@ def check_netlist(report, a0, b0):
     # Logical nets on each cell pin and output port
     print("Tracing the nets of both netlists through buffers and inverters", flush=True)
     rewired = []
+    differing = {}
     pins = 0
     for (name, pin), net in a0_net.loads.items():
         if name not in b0_net.cells:
@@ -508,25 +819,46 @@ def check_netlist(report, a0, b0):
         a0_source = a0_net.source(net)
         b0_source = b0_net.source(b0_net.loads[(name, pin)]) if (name, pin) in b0_net.loads else (("no pin",), 0)
         if a0_source != b0_source:
-            rewired.append((f"{name}/{pin}", pin, a0_source, b0_source))
+            differing.setdefault(name, {})[pin] = (a0_source, b0_source)
     for port, net in a0_net.outputs.items():
         pins += 1
         a0_source = a0_net.source(net)
         b0_source = b0_net.source(b0_net.outputs[port]) if port in b0_net.outputs else (("no port",), 0)
         if a0_source != b0_source:
             rewired.append((f"port {port}", "port", a0_source, b0_source))
+
+    # Inputs exchanged where the cell's function is symmetric in them
+    swapped, refused = judge_swaps(differing, a0_net, b0_net)
+    exchanged = []
+    for name, changes in differing.items():
+        for pin, (a0_source, b0_source) in changes.items():
+            entry = (f"{name}/{pin}", pin, a0_source, b0_source)
+            (exchanged if name in swapped else rewired).append(entry)
     rewired.sort()
+    exchanged.sort()
+    swaps = f"{count(len(exchanged), 'pin')} on {count(len(swapped), 'cell')} swapped on symmetric inputs"
+
     if rewired:
         kinds = Counter(pin for _, pin, _, _ in rewired).most_common(FIRST)
         shown = "; ".join(f"{name} from {describe(a)} in A0, {describe(b)} in B0" for name, _, a, b in rewired[:FIRST])
         report.item("pin connections", False,
                     f"{len(rewired):,} of {pins:,} pins on another logical net "
-                    f"({', '.join(f'{pin} {number:,}' for pin, number in kinds)}), first {shown}")
+                    f"({', '.join(f'{pin} {number:,}' for pin, number in kinds)})"
+                    + (f" besides {swaps}" if swapped else "") + f", first {shown}")
+    elif swapped:
+        report.item("pin connections", True,
+                    f"{pins - len(exchanged):,} of {pins:,} cell pins and output ports on the same logical net, "
+                    f"through buffers and inverters, {swaps}")
     else:
         report.item("pin connections", pins > 0,
                     f"{pins:,} cell pins and output ports on the same logical net, through buffers and inverters")
     listing(report, "Pins on another logical net (A0 source, B0 source)",
             [f"{name}  {describe(a)}  {describe(b)}" for name, _, a, b in rewired])
+    listing(report, "Cells with exchanged inputs not accepted as swaps (cell, pins, reason)",
+            [f"{name}  {', '.join(sorted(differing[name]))}  {refused[name]}" for name in sorted(refused)])
+    listing(report, "Pins swapped on symmetric inputs (A0 source, B0 source, B0 master)",
+            [f"{name}  {describe(a)}  {describe(b)}  {b0_net.cells[name.rsplit('/', 1)[0]].name}"
+             for name, _, a, b in exchanged])
 
 
 def work(args):
