@@ -986,3 +986,13 @@ that figure.
      - 0
      - 42,581
      - ``mends.rst``
+   * - so-b0-5
+     - 48c6af2 layout and configuration
+     - Full sign-off run of B0 on eco-b0-5: SIGNOFF FAIL, 26 checks pass; setup, slew and clock slew open, hold met, routing, drc, lvs and port skew pass; slack also failed on a stale hold row (removed)
+     - -73.8 (SS)
+     - -4.13
+     - +7.9
+     - \-
+     - 0
+     - 42,283
+     - ``mends.rst``

@@ -785,4 +785,52 @@ connections on four pins of two cells in ``u_transpose`` (B and C of
 the outlines. B0 was built from drt-a0-18's netlist, and A0's repairs in
 eco-a0-18 and eco-a0-21 each swapped the pins of two cells
 (``RSZ-0043``), inputs in which the cells' functions are symmetric. The
-comparison did not yet know such swaps.
+comparison now accepts inputs of one cell exchanged where the cell's
+Liberty function, evaluated over its whole truth table, is unchanged, and
+lists them. With it ``make pins`` passes 15 of 15 (4 pins on 2 cells
+swapped, an OA211x2 and an AOI21x1), and ``make pins-selftest`` passes: a
+copy with A and B of a NAND2 exchanged passes every item with the swap
+listed, and a copy with A1 and B of an AO21 exchanged fails pin
+connections alone.
+
+Run so-b0-5: full sign-off of eco-b0-5
+--------------------------------------
+
+``signoff run signoff/tq_b0.toml -j 11 --record --out build/so-b0-5`` on
+eco-b0-5's final database, beside A0's next ECO (2 hours 22 minutes). The
+result is SIGNOFF FAIL with 26 checks passing, among them equiv, frozen,
+gatesim (22 of 22), crossings, drc, lvs, routing, ir (1.83%), power
+(175.3 mW) and port skew (48.8 ps). slack failed on setup and on the
+pending row of B0's hold, which no longer matched a miss and is removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - so-b0-4 (drt-b0-4)
+     - so-b0-5 (eco-b0-5)
+   * - Setup at SS
+     - -112.1 ps, 411 endpoints
+     - -73.8 ps, 279 endpoints, TNS -4.13 ns
+   * - Hold
+     - -14.2 ps at FF
+     - met at every corner, +7.9 ps at FF
+   * - Slew pins over the limit at SS
+     - 78
+     - 8 (and 8 at FF)
+   * - Clock slew at TT
+     - 142.2 ps on 2 pins
+     - 142.6 ps on the same 2 pins
+
+The worst path is the trellis carry chain of ``u_rdoq``, 0.945 ns of data
+path with the launch clocked at 0.571 ns behind a clock repeater and the
+capture at 0.457 ns on a sibling leaf. Five BUFx2 in a row from B0's
+repairs, each with one load, add 0.14 ns to it::
+
+     1    4.7138    0.0346    0.0449    0.8012 ^ rebuffer46562/Y (BUFx2_ASAP7_75t_L)
+     1    1.0699    0.0118    0.0236    0.8248 ^ rebuffer41196/Y (BUFx2_ASAP7_75t_SL)
+     1    1.0873    0.0118    0.0212    0.8459 ^ rebuffer41194/Y (BUFx2_ASAP7_75t_L)
+     1    0.9869    0.0112    0.0208    0.8668 ^ rebuffer41193/Y (BUFx2_ASAP7_75t_L)
+     1    3.1826    0.0242    0.0270    0.8937 ^ rebuffer41188/Y (BUFx2_ASAP7_75t_L)
+
+No ECO has yet taken them out.

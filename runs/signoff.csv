@@ -34,16 +34,16 @@ tq-a0c,wire_length_um,1.95505e+06
 tq-b0,bench_block_cycles,512
 tq-b0,bench_chroma_latency_cycles,873
 tq-b0,bench_luma_latency_cycles,873
-tq-b0,cell_area_um2,42230.2
+tq-b0,cell_area_um2,42282.9
 tq-b0,core_area_um2,94421.3
 tq-b0,die_area_um2,95809.9
 tq-b0,excepted_endpoints,12
 tq-b0,exceptions,4
-tq-b0,hold_slack_ns,-0.014211
+tq-b0,hold_slack_ns,0.007924
 tq-b0,max_delays_ns,0.8
 tq-b0,period_ns,1
-tq-b0,power_mw,175.257
-tq-b0,setup_slack_ns,-0.112082
-tq-b0,synth_cells,295840
+tq-b0,power_mw,175.302
+tq-b0,setup_slack_ns,-0.073761
+tq-b0,synth_cells,295653
 tq-b0,timed_endpoints,143999
-tq-b0,wire_length_um,1.99985e+06
+tq-b0,wire_length_um,2.00592e+06
