@@ -996,3 +996,13 @@ that figure.
      - 0
      - 42,283
      - ``mends.rst``
+   * - eco-a0-22
+     - 53708af
+     - slow long nets split on eco-a0-21 (``ECO_SPLIT=1``, 26 buffers on 5 nets), whole block routed again from guides (2 h 23 min on 8 threads, 45.5 GB); final check 20/20 (48.7%, SLVT 20.6%), scan shift 16/16, pins 15/15
+     - -7.2 (extracted)
+     - \-
+     - +9.8 (extracted)
+     - \-
+     - 0
+     - 42,307
+     - ``mends.rst``

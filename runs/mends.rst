@@ -834,3 +834,49 @@ repairs, each with one load, add 0.14 ns to it::
      1    3.1826    0.0242    0.0270    0.8937 ^ rebuffer41188/Y (BUFx2_ASAP7_75t_L)
 
 No ECO has yet taken them out.
+
+Run eco-a0-22: slow long nets split
+-----------------------------------
+
+``make eco-stage VARIANT=a0 ECO_SOURCE=5_2_route_eco21.odb ECO_SPLIT=1
+ECO_REROUTE_ALL=1 NUM_CORES=8`` with ``ECO_PORT_CLOCK=0``, on a copy of
+eco-a0-21's routed database (files of commit ``53708af``, whose
+``flow/eco_split.tcl`` differs from the run's only in comments). On the
+routed parasitics the new step picked six nets::
+
+    eco_split: picked u_transpose/net37551, 36 loads, worst slew 182.0 ps, worst wire 56.1 ps, setup slack -48.757500 ps
+    eco_split: picked u_transpose/net35226, 98 loads, worst slew 421.1 ps, worst wire 125.9 ps, setup slack -48.757553 ps
+    eco_split: picked u_config/net39261, 77 loads, worst slew 235.6 ps, worst wire 74.9 ps, setup slack 4.545364 ps
+    eco_split: picked u_config/net39259, 75 loads, worst slew 207.5 ps, worst wire 65.0 ps, setup slack -0.147216 ps
+    eco_split: picked u_config/net39227, 43 loads, worst slew 331.3 ps, worst wire 107.2 ps, setup slack 10.680568 ps
+    eco_split: picked u_config/net37747, 68 loads, worst slew 323.9 ps, worst wire 103.9 ps, setup slack 132.072021 ps
+
+The repair then inserted 4 buffers for slew and 1 for setup, swapped the
+pins of one cell and added 10 hold buffers (setup +0.8 ps on its
+estimates). The split cut five of the nets into 4, 4, 5, 5 and 8 groups
+with 26 BUFx6f; the repair had already rebuffered the sixth to five loads,
+which form one group, and the step left it alone. The router routed the
+block again from guides in 2 hours 23 minutes on 8 threads beside so-b0-5
+(45.5 GB peak, with swap): 64,898 violations after iteration 0, 7,001,
+4,224, 108, then 1, and none at the end::
+
+    eco_gate: 5_2_route_eco21.odb: setup -48.8 ps, hold 9.6 ps, 92 slew and 0 capacitance violations
+    eco_gate: 5_2_eco.odb: setup -7.2 ps, hold 9.8 ps, 16 slew and 0 capacitance violations
+    eco_gate: PASS, no slack or limit is worse than before the ECO
+
+The ``u_transpose`` paths no longer lead; the worst path is now the trellis
+carry chain of ``u_rdoq`` (``j_error_zero[8]`` into ``k_dist_zero[22]``,
+0.935 ns of data path, launch clocked 59 ps after capture). The netlist of
+the result still holds the limit of two (``eco_luma_ahead.py --check``
+passes).
+
+``make finish-stage`` wrote the final database and GDS. On it the
+floorplan and scan check passes 20 of 20 (utilization 48.7%, SLVT 20.6% of
+300,965 cells) and the scan shift passes all 16 chains, its self-test
+failing chain 5 alone. ``make pins`` against eco-b0-5 passes 15 of 15,
+with 6 pins on 3 cells swapped on symmetric inputs (the repair's swap is
+the third). ``doc/a0_final.png`` is drawn from this database.
+
+The first sign-off run on it stopped when the disk filled: crossings and
+gatesim reported errors (no output), and the run ended. Older run folders
+and intermediate databases were removed, and so-a0-22 was started again.
