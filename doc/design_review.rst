@@ -173,8 +173,11 @@ the flow as built, after the first routed database. Five faults were shown.
      - B0's repair runs with gate cloning and pin swapping off, and the pin comparison of A0 and B0 lists every cloned
        cell and re-wired pin.
      - B0 frozen check (``signoff run signoff/tq_b0.toml --only frozen``: ports, logic and pin order pass on
-       drt-b0-2 against drt-a0-16) and the pin comparison (``make pins``: 15 of 15, no B0 cell beyond buffers,
-       inverters and resized A0 cells, 702,721 cell pins on the same logical nets), ``runs/route-b0.rst``
+       drt-b0-2 against drt-a0-16, and in the full run so-b0-5) and the pin comparison (``make pins``: 15 of 15,
+       no B0 cell beyond buffers, inverters and resized A0 cells, 702,721 cell pins on the same logical nets),
+       ``runs/route-b0.rst``. A0's post-route repairs, which may swap pins, later exchanged the inputs of three
+       cells whose functions are symmetric in them. The comparison lists them as such and passes 15 of 15 on
+       eco-a0-22 and eco-b0-5, and any other exchange still fails (``make pins-selftest``)
 
 Gaps settled in the specification
 ---------------------------------
