@@ -1006,3 +1006,13 @@ that figure.
      - 0
      - 42,307
      - ``mends.rst``
+   * - so-a0-22
+     - 53708af layout and configuration
+     - Full sign-off run of A0 on eco-a0-22: SIGNOFF OPEN, 25 checks pass; setup, slew and port skew open, each in ``signoff/pending``; a first attempt stopped when the disk filled
+     - -7.2 (SS)
+     - -0.014
+     - +9.8
+     - \-
+     - 0
+     - 41,987
+     - ``mends.rst``

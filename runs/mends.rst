@@ -880,3 +880,40 @@ the third). ``doc/a0_final.png`` is drawn from this database.
 The first sign-off run on it stopped when the disk filled: crossings and
 gatesim reported errors (no output), and the run ended. Older run folders
 and intermediate databases were removed, and so-a0-22 was started again.
+
+Run so-a0-22: full sign-off of eco-a0-22
+----------------------------------------
+
+``signoff run signoff/tq.toml -j 13 --record --out build/so-a0-22`` on
+eco-a0-22's final database, alone on the machine after its first attempt
+(see above), 1 hour 49 minutes. The result is SIGNOFF OPEN (not signed
+off): every miss stands in ``signoff/pending``, and 25 checks pass, among
+them equiv, gatesim (22 of 22), crossings, drc, lvs, routing, ir
+(1.91%) and power (175.9 mW). Three checks stay open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - so-a0-21 (eco-a0-21)
+     - so-a0-22 (eco-a0-22)
+   * - Setup at SS
+     - -48.8 ps, 68 endpoints, TNS -2.33 ns
+     - -7.2 ps, 5 endpoints, TNS -0.014 ns
+   * - Hold
+     - met, +9.6 ps at FF
+     - met, +9.8 ps
+   * - Slew pins over the limit
+     - 70 at SS, 62 at TT, 89 at FF
+     - 16 at SS, none at TT or FF
+   * - Port skew at SS
+     - 83.5 ps, 7 of 415
+     - 84.5 ps, 7 of 415
+
+The split took the ``u_transpose`` and ``u_config`` nets out of both lists.
+The worst setup path is now the trellis carry chain of ``u_rdoq``
+(``j_error_zero[8]`` into ``k_dist_zero[22]``, 0.935 ns of data path, its
+launch clocked 59 ps after its capture). 14 of the 16 slew pins are scan
+enable pins of ``u_tiles/capture0`` on a net that the step did not pick,
+since its slew on eco-a0-21 was under the limit. The port skew is unchanged,
+since neither ECO touched the tree.

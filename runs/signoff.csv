@@ -2,19 +2,19 @@ name,figure,value
 tq-a0,bench_block_cycles,512
 tq-a0,bench_chroma_latency_cycles,873
 tq-a0,bench_luma_latency_cycles,873
-tq-a0,cell_area_um2,41981
+tq-a0,cell_area_um2,41986.5
 tq-a0,core_area_um2,104521
 tq-a0,die_area_um2,106008
 tq-a0,excepted_endpoints,12
 tq-a0,exceptions,4
-tq-a0,hold_slack_ns,0.009631
+tq-a0,hold_slack_ns,0.009755
 tq-a0,max_delays_ns,0.8
 tq-a0,period_ns,1
-tq-a0,power_mw,175.909
-tq-a0,setup_slack_ns,-0.048758
+tq-a0,power_mw,175.907
+tq-a0,setup_slack_ns,-0.007233
 tq-a0,synth_cells,295653
 tq-a0,timed_endpoints,143999
-tq-a0,wire_length_um,1.88181e+06
+tq-a0,wire_length_um,1.8822e+06
 tq-a0c,bench_block_cycles,512
 tq-a0c,bench_chroma_latency_cycles,873
 tq-a0c,bench_luma_latency_cycles,873
