@@ -176,7 +176,7 @@ item is judged on the final database. SLVT is 20.8% of 291,027 cells, and
 the 16 chains hold 2,195 to 2,196 flops.
 
 Run cts-a0-18 and grt-repair-a0-18: tree, port clocks and repairs
-----------------------------------------------------------------
+-----------------------------------------------------------------
 
 ``make cts VARIANT=a0 NUM_CORES=12``. The tree took 8 minutes with the
 port-clock step, which now counts the scan ports' registers too (419 port
